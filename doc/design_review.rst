@@ -1,0 +1,182 @@
+=============
+Design review
+=============
+
+The design review of the plan worked concrete cases through the implementation
+plan, with the requirements as its only reference, and each finding below was
+fixed in the plan without easing a requirement. R14 to R16 come from a second
+review of the corrected plan, and no test or run that covers a finding exists
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - serious
+     - Entry 8's load replays and the entry is freed while its probe is out.
+       The entry is allocated to another load, the old fill (tag 8) marks it
+       filled, and the new load completes with the old word.
+     - An entry freed or killed with its probe out becomes DEAD, and only its
+       fill frees it. A staged candidate of a freed or killed entry is
+       dropped, and A1 matches live entries only.
+     - Message model of the entry protocol, and the collision run case of
+       AGU before fill, reallocation and late fill. Not yet run.
+   * - R2
+     - serious
+     - A loop load at one PC is looked up every cycle, so its stride bank's
+       read port is never free and every training request is dropped. The
+       row never gains confidence. Context training would need up to seven
+       reads a cycle from four ports.
+     - Stride training takes the read data of a lookup of its own row, or a
+       free port, or the port after 8 cycles of waiting (that lookup predicts
+       nothing and is counted). Context training writes only, from fields
+       kept in the LQ record.
+     - Workload run: loops reach confidence and two probes a cycle, and
+       TRAIN_DROPS is read and checked. Not yet run.
+   * - R3
+     - serious
+     - A loop with stride 8 has ten instances in flight. The last trained
+       address belongs to the instance ten back, so a prediction of that
+       address plus 8 misses on every instance while confidence still rises.
+     - The prediction is the last trained address plus the stride times one
+       plus the number of earlier instances of the row in flight, counted
+       from the LQ records.
+     - Workload run with dispatch-to-AGU distances of 10 cycles and more:
+       three completions a cycle and ``cmpl_hit`` checked on every predicted
+       load. Not yet run.
+   * - R4
+     - serious
+     - A fill and an invalidate reach entry 8 in one cycle while its probe
+       is out. If the kill wins, the entry stays DEAD for good, and sixteen
+       such meetings empty one lane's entries. If the fill wins, a stale word
+       is kept.
+     - One next-state table covers every set of events that can meet on an
+       entry in one cycle. A kill or free together with the fill frees the
+       entry.
+     - Pipeline model of the entry protocol, and the collision run sweeping
+       every pair of events on one entry at offsets of -2 to +2 cycles. Not
+       yet run.
+   * - R5
+     - serious
+     - ``rst_n`` falls just after the core raises the acknowledge of a
+       counter read. The register side has caught the acknowledge and loads
+       ``reg_rdata`` from a held register that the reset has cleared, or is
+       changing.
+     - The held data registers of the crossing have no reset, and only the
+       handshake flops reset. The minimum ``rst_n`` length keeps a repeated
+       access from reloading the held data while the register side loads it.
+     - Reset runs, each reset alone in each cycle of a register-port
+       transfer, and the sign-off crossing check with the held data as a
+       qualified crossing. Not yet run.
+   * - R6
+     - serious
+     - About 12,000 flops in 16 chains is 750 a chain. If the 150 ``clk_reg``
+       flops may not share a chain, one chain holds 150 and the others about
+       790, and the balance check can never pass.
+     - In ``shift`` both clocks come from one tester clock. The ``clk_reg``
+       flops join one chain behind a lock-up latch, and the chains are
+       balanced to within one flop.
+     - Scan shift simulation through every chain, and the floorplan and scan
+       check in CI. Not yet run.
+   * - R7
+     - serious
+     - The kit's register-file Liberty charges 1.345 pJ on each clock edge,
+       about 6 mW an instance at 909 ps, on top of the stated macro power.
+       The analysis would see about 140 mW of macro power against 31 mW.
+     - The flow and sign-off read a copy of each macro Liberty made at build
+       time with the internal power removed and the timing unchanged.
+     - Sign-off power check, with the macro power of 31.2 mW recorded in the
+       run record. Not yet run.
+   * - R8
+     - serious
+     - With one feed point a bump on a 50 um pitch and the twelve predictor
+       macros packed in the north two thirds of the east half, the SRAM alone
+       gives about 3 W/mm\ :sup:`2` there and about 5% drop.
+     - A feed point on every M9 strap under each 16 um pad, and the predictor
+       macros spread over the full east height with logic between them.
+     - Sign-off IR check at the first full pass, with the drop map and the
+       feed points in the run record. Not yet run.
+   * - R9
+     - serious
+     - The south half of the centre was given 38,000 cells and six macros,
+       6,250 um\ :sup:`2` in at most 6,050 um\ :sup:`2`, while the north of
+       the west half held 18% utilization.
+     - The west half below the dispatch and LQ-record region holds the entry
+       array, comparators, probe queue, match pipes and buffer macros. The
+       east half holds the predictors and their logic.
+     - First placed run: utilization by region and the congestion map in the
+       run record. Not yet run.
+   * - R10
+     - minor
+     - A fill and its load's AGU address reach the pins in the same cycle.
+       The macro is written and read at one edge and the F1 register already
+       holds the next fill, so the load replays although its data came in
+       time.
+     - F1 and F2 registers hold the fill word and tag. A1 takes the F1 tag
+       into its state, and A2 selects among the macro, F1 and F2 words.
+     - Collision run with the fill at offsets of -2 to +2 cycles from the AGU
+       address, checked against the interface document. Not yet run.
+   * - R11
+     - minor
+     - One load a cycle in lane 0, with entries tied to lane k modulo 4, uses
+       only 16 of 64 entries and one probe lane, and one prediction in five
+       is dropped.
+     - The lanes that allocate are packed and handed to the entry groups
+       from a rotating pointer.
+     - Run with all dispatch in one lane: no drop while entries are free.
+       Not yet run.
+   * - R12
+     - minor
+     - A lookup reads a row at the edge at which training writes it and takes
+       an undefined word. Training during the sweep writes random data into a
+       swept row.
+     - A lookup takes the written word on a same-row write, and training
+       starts after the sweep.
+     - Four-state simulation from reset with traffic: no unknown on
+       ``probe_valid`` or any other control output. Not yet run.
+   * - R13
+     - minor
+     - The 2,580 macro inputs need 50 ps of hold at every corner, about five
+       buffers each, which the cell estimate and the macro-input budgets
+       left out.
+     - The estimate carries the hold buffers, and the registers that drive
+       macro pins sit beside the macros with room for about 150 ps of
+       buffering.
+     - First clock-tree run: hold buffer count and slack at macro inputs in
+       the run record. Not yet run.
+   * - R14
+     - serious
+     - A store has generated its address and waits in the store queue. A
+       younger load to the same line is predicted and probed meanwhile, the
+       cache returns the line without the store's data, and the load
+       completes with a value older than the store.
+     - Stores send their invalidate when the address is generated, and the
+       cache clears ``fill_ok`` while a store to the probed line has sent its
+       invalidate and not yet written the cache.
+     - Message model with the store queue, and the collision run with the
+       testbench's cache model keeping both rules. Not yet run.
+   * - R15
+     - serious
+     - Invalidates compared virtual lines. A store through another virtual
+       alias of the page, or a snoop that carries only the physical address,
+       misses an entry that holds the stale line.
+     - Invalidates carry physical lines. Each fill returns the physical line,
+       which the entry keeps. Before the fill the compare uses the line bits
+       within the page, and ``inv_all`` kills every live entry when a
+       translation changes.
+     - Collision run with aliased pages, snoops and ``inv_all``. Not yet run.
+   * - R16
+     - serious
+     - No unit aligned or extended a load shorter than 8 bytes, so a byte or
+       half-word load would write the whole buffered word, unshifted, to its
+       register.
+     - ``agu_signed`` is added, and A2 shifts the word by ``addr[2:0]`` bytes
+       and zero- or sign-extends it from the load size. A load that crosses
+       its word replays.
+     - Random run over every size, offset and sign. Not yet run.

@@ -164,9 +164,6 @@ module rfp
   logic [13:0]  f1_tag;
   logic [83:0]  f1_line;
   logic [127:0] f1_data;
-  logic [1:0]   f2_valid;
-  logic [1:0]   f2_ok;
-  logic [13:0]  f2_tag;
   logic [127:0] f2_data;
 
   // buffer reads and frees of each load pipe
@@ -329,7 +326,6 @@ module rfp
   rfp_buffer u_buffer (
     .clk           (clk),
     .rst           (rst),
-    .scan_en       (scan_en),
     .fill_valid    (fill_valid),
     .fill_ok       (fill_ok),
     .fill_tag      (fill_tag),
@@ -340,9 +336,6 @@ module rfp
     .f1_tag        (f1_tag),
     .f1_line       (f1_line),
     .f1_data       (f1_data),
-    .f2_valid      (f2_valid),
-    .f2_ok         (f2_ok),
-    .f2_tag        (f2_tag),
     .f2_data       (f2_data),
     .rd_en         (rd_en),
     .rd_entry      (rd_entry),
@@ -375,9 +368,6 @@ module rfp
       .f1_ok         (f1_ok),
       .f1_tag        (f1_tag),
       .f1_data       (f1_data),
-      .f2_valid      (f2_valid),
-      .f2_ok         (f2_ok),
-      .f2_tag        (f2_tag),
       .f2_data       (f2_data),
       .rd_en         (rd_en[p]),
       .rd_entry      (rd_entry[TAG_W*p +: TAG_W]),

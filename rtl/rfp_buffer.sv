@@ -3,9 +3,6 @@ module rfp_buffer
 (
   input  logic         clk,
   input  logic         rst,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic         scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // F0 pins
   input  logic [1:0]   fill_valid,
@@ -22,9 +19,6 @@ module rfp_buffer
   output logic [127:0] f1_data,
 
   // fill registers, valid in F2
-  output logic [1:0]   f2_valid,
-  output logic [1:0]   f2_ok,
-  output logic [13:0]  f2_tag,
   output logic [127:0] f2_data,
 
   // reads of each load pipe: entry combinational in A1, data in A2 from both banks
@@ -54,18 +48,8 @@ module rfp_buffer
 
   assign ev_fill = 2'(f1_valid[0]) + 2'(f1_valid[1]);
 
-  // F2 registers for the match bypass
+  // F2 word for the match bypass
   always_ff @(posedge clk) begin
-    if (rst) begin
-      f2_valid <= '0;
-    end else begin
-      f2_valid <= f1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    f2_ok   <= f1_ok;
-    f2_tag  <= f1_tag;
     f2_data <= f1_data;
   end
 

@@ -32,11 +32,6 @@ module rfp_match
   input  logic [13:0]               f1_tag,
   input  logic [127:0]              f1_data,
   // the F2 source is decided in A1 from the F1 registers
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [1:0]                f2_valid,
-  input  logic [1:0]                f2_ok,
-  input  logic [13:0]               f2_tag,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [127:0]              f2_data,
 
   // buffer read: entry in A1, data in A2

@@ -5,8 +5,10 @@ Design review
 The design review of the plan worked concrete cases through the implementation
 plan, with the requirements as its only reference, and each finding below was
 fixed in the plan without easing a requirement. R14 to R16 come from a second
-review of the corrected plan, and no test or run that covers a finding exists
-yet.
+review of the corrected plan. The fixes of R1 to R5, R10 to R12, R15 and R16
+are built in the RTL, and R14 is stated in the interface rules. Of the tests
+and runs named below, only the protocol models have been run (*Protocol
+models*, Results).
 
 .. list-table::
    :header-rows: 1
@@ -24,19 +26,22 @@ yet.
        filled, and the new load completes with the old word.
      - An entry freed or killed with its probe out becomes DEAD, and only its
        fill frees it. A staged candidate of a freed or killed entry is
-       dropped, and A1 matches live entries only.
-     - Message model of the entry protocol, and the collision run case of
-       AGU before fill, reallocation and late fill. Not yet run.
+       dropped, and A1 matches live entries only. Built in ``rfp_entries``,
+       ``rfp_probe`` and ``rfp_match``.
+     - Message model of the entry protocol: no error. Collision run case of
+       AGU before fill, reallocation and late fill: not yet run.
    * - R2
      - serious
      - A loop load at one PC is looked up every cycle, so its stride bank's
        read port is never free and every training request is dropped. The
        row never gains confidence. Context training would need up to seven
        reads a cycle from four ports.
-     - Stride training takes the read data of a lookup of its own row, or a
-       free port, or the port after 8 cycles of waiting (that lookup predicts
-       nothing and is counted). Context training writes only, from fields
-       kept in the LQ record.
+     - Stride training requests wait in a queue for each bank. The head takes
+       the read data of a lookup of its own row, or a free port, or the port
+       after 8 cycles of waiting at the head (that lookup predicts nothing and
+       is counted). Context training writes only, from fields kept in the LQ
+       record. Built in ``rfp_dispatch``, ``rfp_stride_pred`` and
+       ``rfp_context_pred``.
      - Workload run: loops reach confidence and two probes a cycle, and
        TRAIN_DROPS is read and checked. Not yet run.
    * - R3
@@ -46,7 +51,8 @@ yet.
        address plus 8 misses on every instance while confidence still rises.
      - The prediction is the last trained address plus the stride times one
        plus the number of earlier instances of the row in flight, counted
-       from the LQ records.
+       from the LQ records, plus the training requests of the row not yet
+       written. Built in ``rfp_dispatch`` and ``rfp_stride_pred``.
      - Workload run with dispatch-to-AGU distances of 10 cycles and more:
        three completions a cycle and ``cmpl_hit`` checked on every predicted
        load. Not yet run.
@@ -58,10 +64,10 @@ yet.
        is kept.
      - One next-state table covers every set of events that can meet on an
        entry in one cycle. A kill or free together with the fill frees the
-       entry.
-     - Pipeline model of the entry protocol, and the collision run sweeping
-       every pair of events on one entry at offsets of -2 to +2 cycles. Not
-       yet run.
+       entry. Built in ``rfp_entries``.
+     - Pipeline model of the entry protocol: fails, because its run reaches
+       the time limit. Collision run sweeping every pair
+       of events on one entry at offsets of -2 to +2 cycles: not yet run.
    * - R5
      - serious
      - ``rst_n`` falls just after the core raises the acknowledge of a
@@ -71,6 +77,7 @@ yet.
      - The held data registers of the crossing have no reset, and only the
        handshake flops reset. The minimum ``rst_n`` length keeps a repeated
        access from reloading the held data while the register side loads it.
+       Built in ``rfp_regport``.
      - Reset runs, each reset alone in each cycle of a register-port
        transfer, and the sign-off crossing check with the held data as a
        qualified crossing. Not yet run.
@@ -118,8 +125,10 @@ yet.
        The macro is written and read at one edge and the F1 register already
        holds the next fill, so the load replays although its data came in
        time.
-     - F1 and F2 registers hold the fill word and tag. A1 takes the F1 tag
-       into its state, and A2 selects among the macro, F1 and F2 words.
+     - The F1 registers hold the fill, and an F2 register holds its word one
+       cycle longer. A1 chooses the data source from the F1 registers, and A2
+       selects among the macro, F1 and F2 words. Built in ``rfp_buffer`` and
+       ``rfp_match``.
      - Collision run with the fill at offsets of -2 to +2 cycles from the AGU
        address, checked against the interface document. Not yet run.
    * - R11
@@ -128,7 +137,7 @@ yet.
        only 16 of 64 entries and one probe lane, and one prediction in five
        is dropped.
      - The lanes that allocate are packed and handed to the entry groups
-       from a rotating pointer.
+       from a rotating pointer. Built in ``rfp_alloc`` and ``rfp_entries``.
      - Run with all dispatch in one lane: no drop while entries are free.
        Not yet run.
    * - R12
@@ -137,7 +146,8 @@ yet.
        an undefined word. Training during the sweep writes random data into a
        swept row.
      - A lookup takes the written word on a same-row write, and training
-       starts after the sweep.
+       starts after the sweep. Built in ``rfp_stride_pred`` and
+       ``rfp_context_pred``.
      - Four-state simulation from reset with traffic: no unknown on
        ``probe_valid`` or any other control output. Not yet run.
    * - R13
@@ -158,9 +168,10 @@ yet.
        completes with a value older than the store.
      - Stores send their invalidate when the address is generated, and the
        cache clears ``fill_ok`` while a store to the probed line has sent its
-       invalidate and not yet written the cache.
-     - Message model with the store queue, and the collision run with the
-       testbench's cache model keeping both rules. Not yet run.
+       invalidate and not yet written the cache. Both are rules for the
+       neighbor in the interface document.
+     - Message model with the store queue: no error. Collision run with the
+       testbench's cache model keeping both rules: not yet run.
    * - R15
      - serious
      - Invalidates compared virtual lines. A store through another virtual
@@ -169,7 +180,7 @@ yet.
      - Invalidates carry physical lines. Each fill returns the physical line,
        which the entry keeps. Before the fill the compare uses the line bits
        within the page, and ``inv_all`` kills every live entry when a
-       translation changes.
+       translation changes. Built in ``rfp_entries``.
      - Collision run with aliased pages, snoops and ``inv_all``. Not yet run.
    * - R16
      - serious
@@ -178,5 +189,5 @@ yet.
        register.
      - ``agu_signed`` is added, and A2 shifts the word by ``addr[2:0]`` bytes
        and zero- or sign-extends it from the load size. A load that crosses
-       its word replays.
+       its word replays. Built in ``rfp_match``.
      - Random run over every size, offset and sign. Not yet run.

@@ -70,8 +70,7 @@ Port                 Width  Dir  Clock    Budget  Meaning
 ``reg_addr``         8      in   clk_reg  2 ns    register word address
 ``reg_wdata``        32     in   clk_reg  2 ns    write data
 ``reg_ack``          1      out  clk_reg  2 ns    acknowledge
-``reg_rdata``        32     out  clk_reg  2 ns    read data, valid while ``reg_ack`` is high after a
-                                                  read
+``reg_rdata``        32     out  clk_reg  2 ns    read data, valid while ``reg_ack`` is high
 ===================  =====  ===  =======  ======  ==================================================
 
 Transfers
@@ -100,9 +99,11 @@ A load hits when the live entry of its LQ ID has the same word address
 killed by an invalidate that reached the pins in cycle y or earlier, and the
 fill of the entry with ``fill_ok`` set reached the pins in cycle y+1 or
 earlier. A load whose bytes cross its 8-byte word (``agu_addr[2:0]`` plus the
-size exceeds 8) always replays. An AGU address whose LQ ID has no live entry,
-including a second AGU address for the same load, completes without a hit.
-Every AGU address frees the entry that it matched, whatever the outcome.
+size exceeds 8) always replays. An AGU address whose LQ ID has no live entry
+one cycle after it was at the pins completes without a hit. Every AGU address
+frees the entry that it matched, whatever the outcome, so a repeated AGU
+address of a load finds no entry when it reaches the pins two or more cycles
+after the one that matched. One cycle after, it matches the same entry.
 
 Probe and fill
 --------------
@@ -111,7 +112,9 @@ Bit s of ``probe_slot_free`` in cycle t offers load-port slot s for a probe at
 the pins in cycle t+2. The unit sends a probe in slot s in cycle t+2 only if
 bit s was set in cycle t, and two probes of one cycle use different slots.
 Probe lane k carries only entries of bank k (even tags on lane 0, odd tags on
-lane 1).
+lane 1). A load dispatched in cycle d has its probe at the pins in cycle d+7
+at the earliest, and each bank probes its waiting entries in the order that
+the staging rule of the specification (*Probe*) gives.
 
 Every probe is answered by exactly one fill on the fill lane of the same
 number, with ``fill_tag`` equal to ``probe_tag``, in a later cycle. There is
@@ -138,8 +141,12 @@ and the outcome is undefined.
 
 #. An LQ ID appears at most once among the valid dispatch lanes of a cycle,
    and at most once among the valid AGU pipes of a cycle.
+#. A load's AGU address reaches the pins no earlier than four cycles after its
+   dispatch, the cycle in which the dispatch is in D4.
 #. An LQ ID is not dispatched again while its previous load can still send an
    AGU address, that is, only after that load has retired or been flushed.
+   The new dispatch reaches the pins no earlier than the cycle in which the
+   previous load's last AGU address was at the pins.
 #. Every probe gets exactly one fill, on the fill lane of the same number,
    with the probe's tag, in a later cycle. No fill is sent without a probe.
 #. If bit s of ``probe_slot_free`` is set in cycle t, the cache accepts a
@@ -227,7 +234,7 @@ Invalidate against allocation
 
 An invalidate is compared only with entries live at the start of I1, so it
 never kills an entry allocated at the end of that cycle or later. Such an
-entry's data is kept current by rules 5 and 6, because its probe reads the
+entry's data is kept current by rules 6 and 7, because its probe reads the
 cache after the store's invalidate was sent. An invalidate that meets the
 probe issue of a WAIT entry in the same edge makes it DEAD, and its fill then
 frees it.
@@ -236,12 +243,11 @@ LQ-ID reuse at dispatch
 -----------------------
 
 A dispatch of LQ ID q in cycle d kills, at the end of cycle d+4, the live
-entry that holds q (it becomes FREE, or DEAD if its probe is out), whether or
-not the new load allocates. A new entry for q is allocated at the same edge
-and is not killed by it. An AGU address for q in cycle d+3 or earlier is
-matched against the entry that held q before, and from cycle d+4 against the
-new entry. Because a hit needs equal word addresses, a match against the
-older entry still returns correct data.
+entry that still holds q (it becomes FREE, or DEAD if its probe is out),
+whether or not the new load allocates. By rules 2 and 3 such an entry belongs
+to a load that was flushed before it sent its AGU address. A new entry for q
+is allocated at the same edge and is not killed by it, and the new load's AGU
+address, at the pins from cycle d+4, is matched against it.
 
 Allocation and a full buffer
 ----------------------------
@@ -259,7 +265,8 @@ When both banks have a candidate and one slot is free, the banks take it in
 turn, starting with bank 0 after a core reset. The turn flips only in cycles
 that use it. With two or more free slots, lane 0 takes the lowest free slot
 and lane 1 the next. A bank with the only candidate takes the lowest free
-slot.
+slot, on lane 1 as well. ``probe_slot``, ``probe_addr`` and ``probe_tag``
+mean something only with ``probe_valid``.
 
 Bank conflicts
 --------------
@@ -269,30 +276,37 @@ Resource                                            Outcome
 ==================================================  ================================================
 stride bank (``pc[4:2]``)                           the lowest lane wins, the others have no stride
                                                     prediction and are counted in CONFLICTS
-stride bank and training                            a training request that has waited 8 cycles
-                                                    takes the read port, and the lane that wanted
-                                                    the bank has no stride prediction and is counted
+stride bank and training                            a starved training request takes the read
+                                                    port unless the lane reads its row, and the
+                                                    lane has no stride prediction and is counted
 context bank                                        the lowest lane wins, the others have no context
                                                     prediction
 predictor row read and training write in one cycle  the lookup takes the written word
 buffer bank                                         at most one fill a bank a cycle by the lane
                                                     rule, and each load pipe reads its own copy, so
                                                     loads never conflict
-buffer row read and fill write in one edge          the load takes the fill word from the F2
+fill in F1 during the load's A1                     the load takes the fill word from the F2
                                                     register
 ==================================================  ================================================
 
 Full training queue
 -------------------
 
-A training request that finds its bank's queue full is dropped, the newest
-first, and counted in TRAIN_DROPS. Lookups and completions are not affected.
+A training request that its bank's queue cannot take, by the admission rule
+of the specification (*Training*), is dropped and counted in TRAIN_DROPS, and
+so is every training request during the sweep. The requests of one cycle are
+taken in load-pipe order, so the highest pipes are dropped first. Lookups and
+completions are not affected.
 
 Counter write and count
 -----------------------
 
-A write to a counter in the same cycle as a counted event loads the written
-value, and the event is not added.
+Each counter counts its events in the cycle that the specification gives
+(*Registers*) and adds them at the edge that ends the next cycle. With the
+core's access at edge a, a read returns every event of the cycles that end at
+edge a-2 or earlier. A write loads exactly the written value at edge a. The
+events of the cycle that ends at edge a-1 are lost, and those of the cycles
+that end at edge a and later are added to the written value.
 
 Register port
 =============
@@ -304,18 +318,25 @@ The port uses a four-phase handshake in ``clk_reg``:
 
 #. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata`` valid, and holds all of them stable while ``reg_req`` is high.
-#. The unit raises ``reg_ack``. After a read, ``reg_rdata`` is valid from then
-   until ``reg_ack`` falls.
+#. The unit raises ``reg_ack``, and ``reg_rdata`` is valid from then until
+   ``reg_ack`` falls.
 #. The requester lowers ``reg_req``.
 #. The unit lowers ``reg_ack``. The next request may start in the cycle after
    ``reg_ack`` is seen low.
 
-With both domains out of reset, ``reg_ack`` rises at the third ``clk_reg``
-edge after the edge that first samples ``reg_req`` high, and falls at the
-third edge after the edge that first samples it low. The request level and
-the acknowledge each pass a two-flop synchronizer, and the core side answers
-within three core cycles, which is less than one ``clk_reg`` period. A write
-takes effect in the core before ``reg_ack`` rises.
+The unit takes a request at the ``clk_reg`` edge that first samples
+``reg_req`` high while it is idle and the acknowledge of the previous request
+is low. With both domains out of reset, ``reg_ack`` rises at the third
+``clk_reg`` edge after that edge, and falls at the third edge after the edge
+that first samples ``reg_req`` low. A requester that answers at the next edge
+completes a transfer in 8 ``clk_reg`` cycles (40 ns).
+
+The core reads or writes the register at its access edge, the third ``clk``
+edge after the edge that takes the request, or the fourth when the first
+``clk`` edge comes too soon after it to sample the new request. A write's new
+value applies from the cycle after the access edge. ``reg_rdata`` holds the
+register's value from just before the access edge, so after a write it holds
+the old value.
 
 Register map
 ------------
@@ -340,12 +361,12 @@ Addr  Name         Access  Reset        Fields
 0x16  FILLS        RW      0            fills received, with ``fill_ok`` set or clear
 0x17  HITS         RW      0            completions with ``cmpl_hit`` set
 0x18  REPLAYS      RW      0            completions with ``cmpl_hit`` clear
-0x19  INVALIDATES  RW      0            valid invalidate lanes, ``inv_all`` counting as one
-0x1A  TRAIN_DROPS  RW      0            training requests dropped, in either predictor
+0x19  INVALIDATES  RW      0            valid invalidate lanes, plus one for ``inv_all``
+0x1A  TRAIN_DROPS  RW      0            training requests dropped, in each predictor
 ====  ===========  ======  ===========  ============================================================
 
 Counters are 32 bits wide, wrap, and are not cleared by a read. The unused
-bits of the other registers read 0.
+bits of the other registers read 0 and are ignored on a write.
 
 Resets at the ports
 ===================
@@ -369,31 +390,41 @@ AGU address in cycle u+3 or later  completes normally, without a hit until entri
 probe                              probes at the pins up to cycle t+3 are valid and expect fills,
                                    and no probe appears from cycle t+4 until after the sweep
 fill                               ignored in cycles t+3 to u+2, and ignored afterwards while its
-                                   entry is FREE (rule 10)
+                                   entry is FREE (rule 11)
 dispatch, invalidate               ignored in cycles t+3 to u+2, and loads dispatched before the
                                    reset are forgotten
-lookup after the reset             predicts nothing during the sweep, the 128 cycles from u+3
+lookup after the reset             a dispatch at the pins in cycles u+3 to u+129 has its D1 in the
+                                   sweep and predicts nothing
 =================================  =================================================================
 
 Register access across a reset
 ------------------------------
 
-====================================================  ==============================================
-Case                                                  Outcome
-====================================================  ==============================================
-core reset before the core has taken the request      the request waits and is carried out after the
-                                                      reset, and a read returns the value after the
-                                                      reset
-core reset after the core has raised the acknowledge  the access may be carried out again after the
-                                                      reset. A write leaves the written value, and a
-                                                      read returns either the value before the reset
-                                                      or the one after it, never a mixture
-core reset while ``reg_ack`` is high or falling       the transfer ends normally with the read data
-                                                      already loaded, and a write may be carried out
-                                                      again after the reset
-register-port reset in any phase                      ``reg_ack`` is 0 from the first edge of
-                                                      ``rst_reg``, and the request may or may not
-                                                      have been carried out
-``reg_req`` still high when ``rst_reg`` ends          taken as a new request
-request in the first cycle after either reset ends    carried out normally
-====================================================  ==============================================
+Here the access edge is the core's access of the interrupted request (see
+`Handshake`_). The request level falls at the first ``clk_reg`` edge that
+samples ``reg_req`` low after ``reg_ack`` has risen, or at the first edge of
+``rst_reg``, and the core sees it two or three ``clk`` edges later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - core reset before the access edge
+     - The access is carried out at the edge that ends the first cycle with
+       ``rst`` low, and a read returns the value after the reset.
+   * - core reset after the access edge
+     - The transfer completes. A read returns the value from before the
+       reset or the one after it, never a mixture. If the core still sees
+       the request level when ``rst`` falls, the access is carried out again
+       at the edge that ends the first cycle with ``rst`` low, and a written
+       register keeps the written value. Otherwise it holds its reset value.
+   * - register-port reset in any phase
+     - ``reg_ack`` is 0 from the first edge of ``rst_reg``, and the transfer
+       is abandoned without read data. A write takes effect only if its
+       access edge came before the core saw the request level fall.
+   * - ``reg_req`` still high when ``rst_reg`` ends
+     - taken as a new request once the acknowledge of the old one is low
+   * - request in the first cycle after either reset ends
+     - carried out normally

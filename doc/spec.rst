@@ -61,20 +61,20 @@ Unit                  Function                                Storage
 ``rfp_dispatch``      dispatch registers, LQ record,          LQ record, 128 x 43 bits in flops
                       in-flight counts, training requests
 ``rfp_stride_pred``   stride lookup, bank crossbar, training  8 x ``rfp_sram_128x64`` (1,024
-                      read-modify-write, sweep                entries)
-``rfp_context_pred``  address history, context lookup,        4 x ``rfp_sram_128x64`` (512 entries)
-                      write-only training, sweep
+                      queues and read-modify-write, sweep     entries), training queues
+``rfp_context_pred``  address history, context lookup,        4 x ``rfp_sram_128x64`` (512
+                      write-only training, sweep              entries), training queues
 ``rfp_alloc``         thresholds, choice of predictor,        group pointer
                       packing of lanes onto entry groups
-``rfp_entries``       entry states, allocation, LQ-ID kill,   ``ENTRIES`` x 100 bits in flops
+``rfp_entries``       entry states, allocation, LQ-ID kill,   ``ENTRIES`` x 101 bits in flops
                       invalidate compare, fill update
-``rfp_probe``         one staged candidate for each bank,     2 candidates, turn bit
-                      slot assignment, probe registers
+``rfp_probe``         one staged candidate for each bank,     2 staged candidates with their
+                      slot assignment, probe registers        addresses, turn bit
 ``rfp_buffer``        fill registers, buffer data, two        6 x ``rfp_sram_64x64``
                       banks, one copy for each load pipe
 ``rfp_match`` (x3)    AGU registers, LQ-ID match, compare,
                       fill bypass, alignment, completion
-``rfp_regport``       register-port handshake and crossing,   11 counters of 32 bits
+``rfp_regport``       register-port handshake and crossing,   11 counters
                       configuration, counters
 wrappers              ``rfp_sram_128x64``,
                       ``rfp_sram_64x64``,
@@ -95,34 +95,37 @@ Pipeline
 Every flow is named by its letter and counts cycles from the cycle in which a
 value is at the pins (stage 0). The value is captured at the edge that ends
 stage 0, so a register loaded at the end of stage n is read in stage n+1.
-All state changes of a stage take effect at the edge that ends it.
+All state changes of a stage take effect at the edge that ends it. Training
+counts on from A1, so T2 is the cycle after A1.
 
 =====  =================================================  ==========================================
 Stage  Work                                               Loaded at the edge ending the stage
 =====  =================================================  ==========================================
 D0     dispatch lanes at the pins                         dispatch registers
-D1     stride and context bank steering, in-flight match  bank read addresses (macros), LQ record,
-                                                          match vector
+D1     stride and context bank steering, training read,   bank read addresses (macros), LQ record,
+       in-flight match, pending training count            match vector, pending count
 D2     bank read, crossbar to the lanes, in-flight        lane read data, count
        popcount
-D3     tag check, predicted address                       stride and context predictions
+D3     tag check, step count, predicted address           stride and context predictions
 D4     thresholds, choice, allocation, LQ-ID kill         entries, context fields of the LQ record
 S0     ``probe_slot_free`` at the pins                    free-slot register
-S1     staged candidates steered into free slots          probe registers, entry becomes PROBED
+S1     staged candidates steered into free slots, next    probe registers, staged candidates, entry
+       candidate of each bank picked                      becomes PROBED
 S2     ``probe_*`` at the pins
 F0     fill at the pins                                   F1 registers
 F1     buffer write presented, entry update               buffer macros, entry state and line, F2
-                                                          registers
-F2     F2 copy of the word, tag and ``fill_ok`` for the
-       bypass
+                                                          word
+F2     F2 word for the bypass
 A0     AGU address at the pins                            A1 registers
-A1     LQ-ID match, data source, buffer read address      buffer read, A2 registers, training
-                                                          request
-A2     address compare, data select, alignment and        completion registers, entry freed
-       extension
+A1     LQ-ID match, data source, buffer read address,     buffer read, A2 registers, in-flight bit
+       LQ record read                                     cleared, training request
+A2     predicted word select, address compare, data       completion registers, entry freed
+       select, alignment and extension
 A3     ``cmpl_*`` at the pins
 I0     invalidate lines at the pins                       I1 registers
 I1     compare with every live entry                      entries killed
+T2     training requests offered to their bank queues     training queues, drop count
+T3     drop count presented to the counters
 =====  =================================================  ==========================================
 
 A completion is at the pins exactly three cycles after its AGU address. A
@@ -148,18 +151,25 @@ uses bank ``pc[4:2]``, row ``pc[11:5]`` and tag ``pc[16:12]``.
    [47:0]   last    last trained address
    =======  ======  ==============================================
 
-In D1 each valid lane is steered to its bank. Where lanes want one bank, the
-lowest lane wins and the others have no stride prediction. A training request
-that has waited 8 cycles takes the bank's read port instead, and the lane that
-wanted the bank has no stride prediction. Both cases count as bank conflicts. In D2 the banks
-are read and the data is crossed to the lanes. In D3 a lane has a stride
-prediction when its tag matches. The predicted address is
+In D1 each valid lane is steered to its bank, and the lowest lane that wants
+a bank wins its read port. The head of the bank's training queue shares that
+read when it is for the same row, and a starved head takes the port from the
+lane when it is not (see `Stride training`_). A lane that loses its bank to
+a lower lane or to training has no stride prediction, and both cases count as
+bank conflicts. In D2 the banks are read and the data is crossed to the
+lanes. In D3 a lane that kept its bank has a stride prediction when its tag
+matches. The predicted address is
 
-   ``last + stride * (1 + count)``
+   ``last + stride * steps``
 
-in 48-bit arithmetic, where ``count`` is the number of earlier instances of the
-same stride row that are in flight (see `In-flight count`_). The prediction,
-its confidence and its valid bit are registered for D4.
+in 48-bit arithmetic, with ``steps = 1 + count + pending``. ``count`` is the
+number of earlier instances of the same stride row in flight (see
+`In-flight count`_). ``pending`` is the number of training requests for the
+row that the word read in D1 does not yet contain: the bank's requests for
+that row in T2 in the D1 cycle, whether or not its queue takes them, the
+requests for the row in the bank's queue, and the request in the update
+stage. ``steps`` is at most 24. The prediction, its confidence and its valid
+bit are registered for D4.
 
 Context predictor
 -----------------
@@ -170,11 +180,13 @@ in A1, in the order of load pipes 0, 1 and 2:
 
    ``h = {h[8:0], 3'b000} ^ addr[14:3]``
 
-A lookup in D1 uses the history at that cycle. Its 9-bit index is
-``pc[10:2] ^ h[8:0]``, with bank ``index[1:0]`` and row ``index[8:2]``, and its
-tag is ``pc[18:11] ^ {h[11:9], 5'b00000}``. Where lanes want one context bank,
-the lowest lane wins and the others have no context prediction. A tag match in
-D3 gives a context prediction whose address is the entry's address.
+The history is also updated during the sweep. A lookup in D1 uses the
+history held in that cycle, which contains every AGU address that was in A1
+before it. Its 9-bit index is ``pc[10:2] ^ h[8:0]``, with bank ``index[1:0]``
+and row ``index[8:2]``, and its tag is ``pc[18:11] ^ {h[11:9], 5'b00000}``. Where lanes want one context bank,
+the lowest lane wins and the others have no context prediction, which is not
+counted. A tag match in D3 gives a context prediction whose address is the
+entry's address.
 
 .. table:: Context predictor entry
 
@@ -191,9 +203,13 @@ LQ record
 ---------
 
 The LQ record keeps what training needs from each dispatched load, indexed by
-LQ ID. Dispatch writes it at the edge ending D1, except the two context
-prediction fields, which are written at the edge ending D4 when the lookup
-result is known. Until then they read as confidence 0.
+LQ ID. At the edge ending D1 each valid lane writes its row: the in-flight
+bit is set, the stride and context fields are written, and the context low
+bits and confidence are cleared. At the edge ending D4 each valid lane writes
+the context low bits and confidence from its lookup. In A1 each valid AGU
+address reads the row of its LQ ID as it was before that edge and clears the
+in-flight bit at the edge. Where these meet on one row at one edge, the D1
+write wins over the D4 write and over the A1 clear.
 
 .. table:: LQ record
 
@@ -205,41 +221,41 @@ result is known. Until then they read as confidence 0.
    stride tag          5     ``pc[16:12]``
    context index       9     index used at lookup
    context tag         8     tag used at lookup
-   context low bits    8     ``addr[10:3]`` of the context prediction, 0 without a tag match
-   context confidence  2     confidence of the context prediction, 0 without a tag match
+   context low bits    8     ``addr[10:3]`` of the context prediction, 0 without one
+   context confidence  2     confidence of the context prediction, 0 without one
    ==================  ====  ===============================================================
 
-A load queue that flushes a load without sending its AGU address leaves its
-record in flight until the LQ ID is dispatched again. Such a record adds to the
-in-flight count of its row in the meantime.
+A lane has a context prediction when it won its context bank, outside the
+sweep, and the tag matched, whether or not the prediction is used.
 
 In-flight count
 ---------------
 
 In D1 each lane compares its stride bank and row with every record in flight,
-and the match vector is registered. In D2 a popcount, saturating at 15, is
-registered for D3. The count includes instances of the same row that have not
-yet sent their AGU address. An instance whose AGU address has cleared its
-record but whose training write has not yet reached the row is counted in
-neither, so a lookup in that window predicts one stride short.
+leaving out the rows that are written at the end of that D1, and the match
+vector is registered. Lanes of the same cycle are therefore not counted. In
+D2 a popcount, saturating at 15, is registered for D3. An instance is counted
+from the cycle after its D1 until its AGU address clears the record in A1.
+From T2 on it is counted in ``pending`` until its training word is in the row
+or is bypassed to the lookup's read.
 
 Allocation
 ==========
 
 In D4 each valid lane is judged by ``rfp_alloc``. The stride prediction is
-usable when stride prediction is enabled, the tag matched and its confidence
-is at least the stride threshold. Otherwise the context prediction is usable
-under the same rules with the context enable and threshold. Stride wins when
-both are usable. When prefetch is disabled, or while the sweep runs, no lane
-has a usable prediction.
+usable when stride prediction is enabled, the lane has a stride prediction
+and its confidence is at least the stride threshold. Otherwise the context
+prediction is usable under the same rules with the context enable and
+threshold. Stride wins when both are usable. When prefetch is disabled, or
+while the sweep runs, no lane has a usable prediction.
 
 The lanes with a usable prediction are packed in lane order, and the i-th of
 them goes to entry group ``(ptr + i) % 4``. The pointer ``ptr`` advances every
 cycle by the number of such lanes, modulo 4, whether or not they allocate.
 Each group allocates its lowest-numbered entry that is FREE at the start of
 the cycle. A group with no FREE entry drops the prediction, which is counted,
-even when other groups have free entries. The new entry is WAIT from the next
-cycle, with the lane's LQ ID and predicted address.
+even when other groups have free entries. The new entry is WAIT from the next cycle, with the lane's LQ ID and
+predicted address.
 
 Every valid lane in D4, whether it allocates or not, kills the live entry that
 holds its LQ ID (the LQ-ID kill). The kill and the allocation take effect at
@@ -250,47 +266,58 @@ Probe
 =====
 
 Probe lane k carries only entries of bank k, so each buffer bank takes at most
-one fill a cycle. For each bank, ``rfp_probe`` keeps one staged candidate (a
-valid bit and an entry number). A new candidate is staged when the stage is
-empty, when its candidate issues, or when it is dropped, and it is the
-lowest-numbered WAIT entry of the bank other than the staged one. A staged
-candidate whose entry is no longer WAIT is dropped. The candidate's address
-is read from the entry array in S1.
+one fill a cycle. For each bank, ``rfp_probe`` keeps one staged candidate: a
+one-hot register over the entries of the bank, empty after the core reset,
+loaded together with the entry's predicted address and row. The candidate is
+valid while its entry is WAIT. In a cycle in which the candidate issues or is
+not valid, the stage is loaded at the end of the cycle with the
+lowest-numbered WAIT entry of the bank other than the staged one, or left
+empty when there is none. An entry allocated at the end of D4 can therefore
+be staged at the end of the next cycle and issue in the cycle after that, and
+a candidate that stops being WAIT before it issues costs its bank one cycle.
 
-In S1 the registered free-slot bits steer the candidates:
+In S1 the registered free-slot bits steer the valid candidates. Slots are
+numbered 0 to 2.
 
 - With candidates in both banks and at least two free slots, lane 0 takes the
   lowest free slot and lane 1 the next.
 - With candidates in both banks and one free slot, a turn bit chooses the
-  bank. It starts at bank 0 after reset and flips each time it is used.
+  bank. It is bank 0 after the core reset and flips in every such cycle, and
+  only then.
 - With a candidate in one bank only, that bank takes the lowest free slot.
 - With no free slot, nothing issues.
 
 The probe registers are loaded at the edge ending S1, and the entry becomes
-PROBED at the same edge. ``probe_valid[1]`` can be set while
-``probe_valid[0]`` is clear.
+PROBED at the same edge. ``probe_slot``, ``probe_addr`` and ``probe_tag`` are
+loaded in every cycle and mean something only with ``probe_valid``, which can
+be set on lane 1 while it is clear on lane 0.
 
 Fill
 ====
 
-The fill registers capture each fill lane in F0. In F1, a fill with
-``fill_ok`` set writes its word into the three copies of bank k at row
-``tag[6:1]``, with every mask bit set. A fill with ``fill_ok`` clear writes
-nothing. The entry state is updated at the edge ending F1 by the next-state
-table, and an entry that becomes FILLED takes ``fill_line`` as its physical
-line. The F2 registers hold the F1 word, tag, ``fill_ok`` and valid bit for
-one more cycle, for the bypass.
+The F1 registers capture each fill lane in F0. In F1, a fill on lane k with
+``fill_ok`` set and a tag of bank k writes its word into the three copies of
+bank k at row ``tag[6:1]``, with every mask bit set, whatever the state of
+the entry. A fill with ``fill_ok`` clear, or with a tag of the other bank,
+writes nothing. The entry state is updated at the edge ending F1 by the
+next-state table, and an entry that goes from PROBED to FILLED takes
+``fill_line`` as its physical line. The F2 register of each lane holds the F1
+word for one more cycle, for the bypass. F2 has no valid, ``fill_ok`` or tag
+registers, because the match pipes choose the F2 source in A1 from the F1
+registers.
 
 AGU match
 =========
 
 Each load pipe p has its own ``rfp_match``. The A1 registers capture the AGU
 lane. In A1 the LQ ID is compared with every entry that is live at the start
-of A1, and at most one matches. For a match, the entry number, the predicted
-address and the data source are registered for A2, with the entry's bit of
-the I1 kill vector of that cycle. The buffer read address (the entry's row in
-copy p of both banks) is driven in A1 and captured by the macros at the edge
-ending A1.
+of A1, and at most one matches. The one-hot match, the entry number, the data
+source and the entry's bit of the I1 kill vector of that cycle are registered
+for A2. Only when the entry is FILLED is a macro read: copy p of the entry's
+bank, at its row, with the address captured at the edge ending A1. The
+predicted word ``addr[47:3]`` is selected in A2 from the registered match.
+This is safe because a live entry is not allocated again before the end of
+A2.
 
 .. table:: Data source chosen in A1
 
@@ -300,13 +327,15 @@ ending A1.
    MACRO    FILLED                                      buffer read data of bank ``entry[0]``
    F2       PROBED, and F1 holds its fill with          F2 word of that fill lane
             ``fill_ok`` set
-   PENDING  PROBED, and F1 holds no fill for it         F1 word, if F1 holds its fill with
-                                                        ``fill_ok`` set in A2
-   none     WAIT, or no match                           none
+   F1       PROBED, and F1 holds no fill for it         F1 word of lane ``entry[0]``, if F1 holds
+                                                        its fill with ``fill_ok`` set in A2
+   none     WAIT, PROBED with its fill in F1 and        none
+            ``fill_ok`` clear, or no match
    =======  ==========================================  ============================================
 
-The F2 source exists because the macro is written at the same edge at which
-the load reads it. In A2 the load hits when all of the following hold:
+The F2 source exists because the fill writes the buffer at the edge that ends
+A1, too late for a read in A1. In A2 the load hits when all of the following
+hold:
 
 - an entry matched in A1,
 - ``agu_addr[47:3]`` equals the predicted ``addr[47:3]``,
@@ -315,16 +344,13 @@ the load reads it. In A2 the load hits when all of the following hold:
 - the registered kill bit is clear,
 - the source supplies a word.
 
-The chosen word is shifted right by ``addr[2:0]`` bytes and zero- or
-sign-extended (``agu_signed``) from the load size (``agu_size``: 1, 2, 4 or 8
-bytes). The completion registers are loaded at the edge ending A2 with the
+The chosen word is shifted right by ``addr[2:0]`` bytes. The bytes of the
+load size that ``agu_size`` gives are kept, and the bytes above them are
+copies of bit 7 of the load's last byte when ``agu_signed`` is set, and 0
+otherwise. The completion registers are loaded at the edge ending A2 with the
 valid bit, the hit bit, the LQ ID and the data, which is 0 without a hit. The
 matched entry receives a K event at the same edge in every outcome. An AGU
 address whose LQ ID matches no live entry completes without a hit.
-
-The A2 path is the critical path of the block: the macro read, the 48-bit
-compare of registered addresses, the select among the macro word and the F1
-and F2 words, the shift and the extension, into the completion register.
 
 Invalidate
 ==========
@@ -345,20 +371,22 @@ Entry states
 ============
 
 Each entry holds a state, an LQ ID (7 bits), a predicted byte address (48
-bits) and a physical line (42 bits). WAIT, PROBED and FILLED are live. DEAD is
-not live, so A1 never matches it and invalidates and LQ-ID kills ignore it.
+bits) and a physical line (42 bits). The state is kept in one flop for each of
+WAIT, PROBED, FILLED and DEAD, and FREE is the state with none of them set.
+WAIT, PROBED and FILLED are live. DEAD is not live, so A1 never matches it and
+invalidates and LQ-ID kills ignore it.
 
 .. table:: Entry states
 
-   ======  ====  ======================================================
-   State   Code  Meaning
-   ======  ====  ======================================================
-   FREE    0     can be allocated
-   WAIT    1     allocated, probe not issued
-   PROBED  2     probe issued, fill awaited
-   FILLED  3     buffer word and physical line valid
-   DEAD    4     freed or killed with its probe out, waits for its fill
-   ======  ====  ======================================================
+   ======  ======================================================
+   State   Meaning
+   ======  ======================================================
+   FREE    can be allocated
+   WAIT    allocated, probe not issued
+   PROBED  probe issued, fill awaited
+   FILLED  buffer word and physical line valid
+   DEAD    freed or killed with its probe out, waits for its fill
+   ======  ======================================================
 
 The events that can meet on one entry in one cycle all take effect at the same
 edge:
@@ -384,36 +412,64 @@ edge:
    ======  ======  ====  =======  ======  ====  =======  =============  =============  =============
 
 An x marks a set of events that cannot occur. A K on a FREE or DEAD entry has
-no effect, since only live entries are compared or matched, so an allocation
-that meets a kill of the same entry number still gives WAIT. A kill that meets
-the fill frees the entry, so a late fill can never land in a new owner and a
-stale word is never kept.
+no effect, so an allocation wins over an A2 free or a kill aimed at an entry
+that is no longer live. A kill that meets the fill frees the entry, so a late
+fill can never land in a new owner and a stale word is never kept.
 
-A fill for a FREE entry is ignored. It is expected for a probe sent before a
-core reset. A fill for a WAIT or FILLED entry breaks the interface rules. It
-leaves the state as shown, but with ``fill_ok`` set it still writes the
-entry's buffer row, so a later completion from that entry is undefined.
+A fill for a FREE entry changes nothing. It is expected for a probe sent
+before a core reset. A fill for a WAIT or FILLED entry, or one on the fill
+lane of the other bank, breaks the interface rules. It changes neither the
+state nor the physical line, but with ``fill_ok`` set on the right lane it
+still writes the entry's buffer row (see `Fill`_), so a later completion from
+a FILLED entry is undefined.
 
 Training
 ========
 
-In A1 every valid AGU address reads the LQ record of its LQ ID. If the record
-is in flight, the in-flight bit is cleared at the edge ending A1 and a training
-request for both predictors is registered for the next cycle (T2). Lookups
-never wait for training, and training starts only after the sweep. A request
-made during the sweep is discarded and not counted.
+In A1 every valid AGU address reads the LQ record of its LQ ID and clears the
+in-flight bit. If the record was in flight, a training request for both
+predictors is registered at the edge ending A1 and is offered in T2. Where two
+pipes carry one LQ ID in one cycle, only the lowest trains. Lookups never wait
+for training.
 
-Each predictor bank has a small queue of training requests. The requests of
-one cycle enter in load-pipe order. A full queue drops the newest request (the
-highest load pipe of that cycle), and every dropped request is counted.
+Each predictor bank has a queue of training requests. The requests of a T2
+cycle enter the queues of their banks at the edge ending T2, in load-pipe
+order. A request is taken when its rank among that cycle's requests for the
+bank, plus the occupancy of the queue at the start of the cycle, is below the
+limit in the table. Every request that is not taken, and every request in T2
+during the sweep, is dropped and counted in T3.
+
+=========  =====  ===============================  ====================================
+Predictor  Depth  Limit                            Request leaves the queue
+=========  =====  ===============================  ====================================
+stride     4      4                                when its read is served
+context    2      2, or 3 when the queue holds     at its write, one every cycle
+                  a request
+=========  =====  ===============================  ====================================
 
 Stride training
 ---------------
 
-Stride training is a read-modify-write of the row in the record. The request
-takes its read data from a lookup of its own row in the same cycle, or from a
-read port that lookups leave free. A request that has waited 8 cycles takes
-its bank's read port (see `Stride predictor`_). The row is then written with:
+Stride training is a read-modify-write of the row in the record, in the order
+of the queue. The head of a bank's queue is served in D1 alongside the
+lookups (see `Stride predictor`_): it shares the read of the winning lane when
+that lane reads the same row, and it takes the read port when no lane wants
+the bank. An age counter counts the cycles in which the head is waiting, from
+0 when a request reaches the head, and saturates at 8. A head whose age is 8
+is starved and takes the port from the winning lane when the rows differ. The
+lane then has no stride prediction and is counted in CONFLICTS.
+
+A served request passes three stages: read, in which the macro captures the
+row at the end of the cycle, update, in which the word arrives and the new
+word is registered, and write, in which the new word is written at the end of
+the cycle. Two bypasses keep the word current:
+
+- A read, by a lookup or by training, that the macro captures at the edge
+  where a write lands takes the written word instead of the macro's.
+- An update whose previous-cycle update was for the same row takes the word
+  in the write stage instead of the word read.
+
+The row is then written with:
 
 =================================================  =================================================
 Condition                                          New row
@@ -428,63 +484,91 @@ tag matches, difference differs, conf = 0          conf 0, stride = difference, 
 
 A difference outside -256 to 255 does not fit the stride field. It counts as
 a difference that differs, and where the table would store it the stride
-becomes 0. A lookup that reads a row in the cycle in which training writes it
-takes the written word, and a read-modify-write of one row in consecutive
-cycles takes the previous result instead of the stale read.
+becomes 0.
 
 Context training
 ----------------
 
-Context training is write-only, from the fields in the LQ record. At the
-record's context index it writes ``{conf', tag, 6'b000000, address}``, where
-``conf'`` is min(confidence + 1, 3) if the recorded low bits equal
-``address[10:3]``, and 0 otherwise. A lookup that reads a row in the cycle in
-which training writes it takes the written word.
+Context training is write-only, from the fields in the LQ record. In T2 the
+new confidence ``conf'`` is min(confidence + 1, 3) if the recorded low bits
+equal ``address[10:3]``, and 0 otherwise. The head of a bank's queue is
+written in every cycle in which the queue holds a request, at the record's
+context index, with ``{conf', tag, 6'b000000, address}``. A lookup read that
+the macro captures at the edge where such a write lands takes the written
+entry.
 
 Sweep
 =====
 
-The macros power up with random contents. In the 128 cycles that follow the
-end of the core reset, row r of every predictor bank is written with zero in
-the r-th cycle. STATUS reports the sweep while it runs. Lookups predict
-nothing during the sweep, and training requests made during it are discarded.
-A swept row reads as tag 0 with confidence 0, so with a threshold of 0 a PC
-whose tag bits are 0 predicts address 0. The buffer macros are not swept,
-because no entry is FILLED before its fill has written its row.
+The macros power up with random contents. The core reset sets the sweep flag
+and clears the sweep row, so row 0 of every predictor bank is also written
+with zero during the reset. In the 128 cycles after ``rst`` falls, rows 0 to 127 of every predictor
+bank are written with zero, one a cycle in order, and the flag clears at the
+end of the last of them. STATUS reports the flag. A lane in D1 while the flag
+is set reads nothing, has no prediction and is not counted as a conflict, and
+no lane in D4 has a usable prediction while it is set. Training requests in
+T2 while it is set are dropped and counted. A swept row reads as tag 0 with
+confidence 0, so with a threshold of 0 a PC whose tag bits are 0 predicts
+address 0. The buffer macros are not swept, because no entry is FILLED before
+its fill has written its row.
 
-Registers
-=========
+Register port
+=============
 
 Configuration and counters are in the ``clk`` domain, and the port logic in
 ``clk_reg``. Addresses, access types, fields and reset values are in the
 register map of the interface document, with the handshake and its timing.
+
+Crossing
+--------
+
+The register side takes a request at the ``clk_reg`` edge that first sees
+``reg_req`` high while it is idle and the returned acknowledge is low. At that
+edge it loads ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held
+registers and raises the request level. The level crosses into ``clk``
+through ``rfp_sync``, and the core carries out the access at the next edge
+(the access edge). A write loads its register at the access edge, and the held
+read register takes the addressed register's value from before that edge, for
+a write as well. The core raises its acknowledge at the same edge. The
+acknowledge crosses back through ``rfp_sync``, and the register side loads
+``reg_rdata`` from the held read register at the edge that raises ``reg_ack``.
+After ``reg_req`` falls, the level drops, the core drops its acknowledge, and
+``reg_ack`` falls when the register side sees it low. The register side's four
+states are coded in two flops, the request level and ``reg_ack``, so that both
+leave flops directly.
+
+Registers
+---------
 
 - CTRL bit 0 enables prefetch. With it clear no lane predicts, and entries
   already allocated still probe, fill and complete. Bits 1 and 2 enable the
   stride and the context prediction.
 - THRESH holds the confidence threshold of each predictor. A prediction is
   usable when its confidence is at least the threshold.
-- STATUS bit 0 is set while the sweep runs. CONFIG returns ``ENTRIES``.
+- STATUS bit 0 is the sweep flag at the access edge. CONFIG returns
+  ``ENTRIES``.
 
-Every counter is 32 bits wide, wraps, and is not cleared by a read. A write
-loads the written value, and the events of that cycle are not added. Each
-counter adds the events of one cycle:
+Each unit presents the number of events of a cycle in the cycle given below,
+and the counter registers it before adding it. The interface document gives
+the resulting timing of reads and writes against events.
 
-===========  ============  ================================================================
-Counter      Cycle         Counts
-===========  ============  ================================================================
-LOOKUPS      D4            valid dispatch lanes
-CONFLICTS    D4            lanes that lost their stride bank to a lower lane or to training
-PREDICTIONS  D4            lanes with a usable prediction
-ALLOCATIONS  D4            entries allocated
-DROPS        D4            usable predictions whose group had no FREE entry
-PROBES       S1            probes issued
-FILLS        F1            valid fill lanes, with ``fill_ok`` set or clear
-HITS         A2            completions with a hit
-REPLAYS      A2            completions without a hit
-INVALIDATES  I1            valid invalidate lanes, with ``inv_all`` counting as one
-TRAIN_DROPS  T2 and later  training requests dropped by a full queue, in either predictor
-===========  ============  ================================================================
+===========  =====  ================================================================
+Counter      Cycle  Counts
+===========  =====  ================================================================
+LOOKUPS      D4     valid dispatch lanes
+CONFLICTS    D4     lanes that lost their stride bank in D1 to a lower lane or to
+                    training, outside the sweep
+PREDICTIONS  D4     lanes with a usable prediction
+ALLOCATIONS  D4     entry groups that allocated
+DROPS        D4     entry groups that had a usable prediction and no FREE entry
+PROBES       S1     probes issued
+FILLS        F1     valid fill lanes, with ``fill_ok`` set or clear
+HITS         A2     completions with a hit
+REPLAYS      A2     completions without a hit
+INVALIDATES  I1     valid invalidate lanes, plus one for ``inv_all``
+TRAIN_DROPS  T3     training requests dropped in T2, counted in each predictor that drops
+                    them
+===========  =====  ================================================================
 
 Resets
 ======
@@ -493,7 +577,8 @@ Each domain has its own reset, active low at the pin and synchronized inside.
 ``rst_n`` passes through ``rfp_sync`` (two flops on ``clk``) and one more flop
 that inverts it into ``rst``. ``rst_reg_n`` makes ``rst_reg`` the same way on
 ``clk_reg``. Every flop that has a reset takes it synchronously while the
-reset is high, and a reset clears only its own domain.
+reset is high, and a reset clears only its own domain. Each clock gate in
+front of a flop with a reset opens while ``rst`` is high.
 
 Let t be the cycle at whose closing edge the synchronizer first samples
 ``rst_n`` low, and u the cycle at whose closing edge it first samples it high.
@@ -502,59 +587,148 @@ a reset is cleared at the edges ending those cycles. Inputs at the pins in
 cycles t+3 to u+2 are ignored, and an input at the pins in cycle u+3 is taken.
 The interface document gives what this means for transfers in flight.
 
+Registers with a reset
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Unit
+     - Registers
+     - Reset value
+   * - ``rfp_dispatch``
+     - D1 to D4 lane valid bits, in-flight bits of the LQ record, training
+       request valid bits
+     - 0
+   * - ``rfp_stride_pred``
+     - sweep flag and row, queue head, count and age, update and write valid
+       bits, D2 to D4 lane valid bits and conflict counts, drop count
+     - flag 1, others 0
+   * - ``rfp_context_pred``
+     - sweep flag and row, address history, queue head and count, D2 to D4
+       lane valid bits, drop count
+     - flag 1, others 0
+   * - ``rfp_alloc``
+     - group pointer
+     - 0
+   * - ``rfp_entries``
+     - state flops, I1 valid bits and ``inv_all``
+     - 0 (FREE)
+   * - ``rfp_probe``
+     - S1 free-slot bits, staged candidates, turn bit, ``probe_valid``
+     - 0
+   * - ``rfp_buffer``
+     - F1 valid bits
+     - 0
+   * - ``rfp_match``
+     - A1 and A2 valid bits, ``cmpl_valid``, ``cmpl_hit``
+     - 0
+   * - ``rfp_regport`` (``rst``)
+     - core acknowledge, event registers, counters, CTRL, THRESH
+     - 0, CTRL and THRESH as in the register map
+   * - ``rfp_regport`` (``rst_reg``)
+     - request level, ``reg_ack``
+     - 0 (idle)
+
+Nothing else has a reset: not the data registers behind the valid bits, the
+entries' LQ IDs, addresses and lines, the other fields of the LQ record, the
+contents of the training queues, the staged addresses, the held registers of
+the register port, ``reg_rdata``, the synchronizers or the macros.
+
 Core reset
 ----------
 
-``rst`` returns every entry to FREE, clears the LQ records' in-flight bits,
-every stage valid bit of the D, S, F, A, I and T flows, the training queues,
-the staged probe candidates, the allocation pointer, the probe turn bit (bank
-0 first), the address history, the counters, and CTRL and THRESH to their
-reset values. Data registers behind a valid bit, the predictor and buffer
-macros and the held read-data register of the register port are not reset.
-The sweep starts in the first cycle after ``rst`` falls. While ``rst`` is
-high, the core side raises no acknowledge, so a register request waits and is
-carried out after the reset ends.
+A core reset forgets every load and entry in flight, stops the probes,
+restores the configuration and clears the counters, and the sweep follows it.
+While ``rst`` is high the core raises no acknowledge and makes no access, so a
+register request waits and is carried out at the edge ending the first cycle
+with ``rst`` low. If the core has acknowledged a request before the reset and
+the request level is still high when ``rst`` falls, the access is carried out
+again at that edge.
 
 Register-port reset
 -------------------
 
-``rst_reg`` returns the port state machine to IDLE and clears ``reg_ack`` and
-the request level that crosses to the core. The held address, write data and
-read data registers of the crossing are not reset, so a reset that meets a
-transfer in flight cannot change data that the other side is about to load.
-Configuration and counters are in the core domain and keep their values.
+``rst_reg`` returns the register side to idle, which drops the request level
+and ``reg_ack``. The held registers and ``reg_rdata`` are not reset, so a reset
+of either domain cannot clear or upset a word that the other side is about to
+load. A transfer in flight is abandoned. Its write takes effect only if the
+core's access edge came before the fall of the request level reached the core.
+After the reset, a request waits until the acknowledge of the old one is seen
+low. Configuration and counters keep their values.
 
 Minimum lengths
 ---------------
 
-The pipelines set no length of their own, because every stage valid bit is
-cleared at the first edge of ``rst``. The sweep runs after the reset and sets no length
-either. The lengths come from the synchronizers and the handshake between the
-domains.
+The pipelines set no length of their own, because every register with a reset
+is cleared at the first edge of ``rst``, and the sweep runs after the reset.
+The lengths come from the handshake between the domains. A reset pin held low
+for n periods of its clock is sampled low at n-1 edges or more, whatever its
+phase, and the synchronized reset is then high at as many edges.
 
-``rst_n`` must be low for at least 24 cycles of ``clk`` (21.8 ns). The core
-raises the acknowledge at the same edge at which it loads the held read data.
-The register side can sample the acknowledge at the first ``clk_reg`` edge
-after it rises, or at the second if the first sample resolves low, and it
-loads ``reg_rdata`` two edges later. The held data must therefore stay
-unchanged for 4 periods of ``clk_reg`` (20 ns, 22 core cycles) after the
-acknowledge rises. A core reset that clears the acknowledge in that window
-makes the core repeat the access, and reload the held data, at the earliest in
-the first cycle after ``rst`` falls. The 22 cycles, one more for the
-synchronizer's sampling of ``rst_n`` and one for the setup of ``reg_rdata``
-make 24.
+``rst_n`` must be low for at least 13 cycles of ``clk`` (11.8 ns), so that
+``rst`` is high at 12 edges or more. A core reset can clear the acknowledge
+just after the register side has sampled it high, and the register side then
+loads ``reg_rdata`` from the held read register up to two ``clk_reg`` periods
+(10 ns) later. If the request level is still high, the core repeats the access
+at the first edge with ``rst`` low and reloads the held read register. Eleven
+core cycles (9.999 ns) are shorter than two ``clk_reg`` periods, so ``rst``
+must be high at 12 edges for the reload to come after the register side's
+load.
 
-``rst_reg_n`` must be low for at least 4 cycles of ``clk_reg`` (20 ns). The
-first edge of ``rst_reg`` drops the request level. The core sees it fall
-within three core cycles (2.7 ns, less than one ``clk_reg`` period) and drops
-the acknowledge, and the two-flop acknowledge synchronizer needs two more
-``clk_reg`` edges to show it low. With ``rst_reg`` high for three edges, a new
-request after the reset cannot take the acknowledge of the old one for its
-own. One more cycle allows for the synchronizer's sampling of ``rst_reg_n``.
+``rst_reg_n`` must be low for at least 3 cycles of ``clk_reg`` (15 ns), so that
+``rst_reg`` is high at 2 edges or more. The core can raise its acknowledge of
+the old request just before the first edge of ``rst_reg``. It sees the level
+fall and drops the acknowledge within four core cycles (3.6 ns), less than one
+``clk_reg`` period, but the acknowledge synchronizer can still show it high at
+the second edge after the first edge of ``rst_reg``. With ``rst_reg`` high at
+one edge only, a new request can be taken at the next edge and is then
+completed by that stale acknowledge with the old read data. With two, the idle
+state sees the stale acknowledge at that edge and waits.
 
 When both resets are asserted together, each clears its own domain as above
 and they may end in either order. A request made after ``rst_reg`` ends while
 ``rst`` is still high waits for the core.
+
+Assertions
+==========
+
+The RTL carries concurrent assertions of the interface rules and the entry
+protocol, each disabled while ``rst`` is high.
+
+=================  ================  ==============================================================
+Assertion          Module            Fails when
+=================  ================  ==============================================================
+``g_lqid_rule``    ``rfp_dispatch``  two valid dispatch lanes at the pins carry one LQ ID
+``a_fill_bank``    ``rfp_buffer``    fill lane k in F1 carries a tag of the other bank
+``a_fill_state``   ``rfp_entries``   a fill in F1 names an entry that does not exist or is neither
+                                     PROBED nor DEAD
+``a_probe_state``  ``rfp_entries``   a probe issues for an entry that is not WAIT
+``a_lqid_unique``  ``rfp_entries``   two live entries hold one LQ ID
+=================  ================  ==============================================================
+
+Limitations
+===========
+
+This version has the following known weaknesses:
+
+- The LQ record of a load that is flushed without sending its AGU address
+  stays in flight until its LQ ID is dispatched again. Until then it adds to
+  the in-flight count of its stride row, so predictions of that row are ahead
+  by one stride for each such record.
+- A stride queue takes requests against its occupancy at the start of the
+  cycle, so a request that leaves the queue in the same cycle makes no room.
+  The third of three requests for one bank in one cycle is taken only when
+  the queue held at most one request, so with three pipes training one bank
+  it is almost always dropped.
+- A dropped training request is counted nowhere after its T2 cycle, so
+  predictions of its row fall one stride short until a later request of the
+  row is written, and that request sees a stride mismatch.
+- The context predictor cannot predict a repeating pattern of fewer than about
+  eight instances.
+- ``a_fill_state`` also fails on a fill that answers a probe sent before a
+  core reset, which the interface allows.
 
 Floorplan
 =========
@@ -666,7 +840,8 @@ The SRAM power for analysis is 2.0 mW for each 128x64 and 1.2 mW for each
 64x64, 31.2 mW in all (1.29 W/mm\ :sup:`2` over the core). The kit's macro
 Liberty also charges 1.345 pJ on every edge of both clock pins, about 6 mW an
 instance at 909 ps, so the flow and sign-off read a copy made at build time
-with the internal power removed and the timing unchanged.
+with the internal power removed, the leakage set to zero and the timing
+unchanged.
 
 Clocking and timing
 ===================
@@ -685,12 +860,41 @@ In ``shift`` both clocks come from one tester clock at 10 ns. Setup and hold
 uncertainty are 25 ps and 8 ps in every mode. The timing corner for setup is
 SS, 0.63 V, 100 C.
 
+The macro clock pins join the register tree rather than a tree of their own.
+The tree holds the skew at the port registers near the mean arrival, because
+the port budgets count from there. ``clk_reg`` has its own small tree.
+
+Clock gates
+-----------
+
 ``clk`` is gated by ``rfp_clock_gate`` cells, the kit's ICG with its test
-enable on ``scan_en``, for each predictor bank, each row group of the LQ
-record, each entry's address register and the counters. The macro clock pins
-join the register tree rather than a tree of their own. The tree holds the
-skew at the port registers near the mean arrival, because the port budgets
-count from there. ``clk_reg`` has its own small tree.
+enable on ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Gate
+     - Registers
+     - Enable
+   * - one for each stride bank
+     - training queue, update and write stages
+     - a request taken, a training read, or a valid update or write stage
+   * - one for each context bank
+     - training queue, last written entry
+     - a request taken, or a request in the queue
+   * - one for each 8 rows of the LQ record
+     - the rows of the group
+     - a D1 write, D4 write or A1 clear in the group, or ``rst``
+   * - ``u_addr_gate`` of each entry
+     - LQ ID and predicted address
+     - allocation of the entry
+   * - ``u_line_gate`` of each entry
+     - physical line
+     - a fill with ``fill_ok`` set for the entry while it is PROBED
+   * - one for the counters
+     - counters
+     - a registered event, a counter write, or ``rst``
 
 Port budgets
 ------------
@@ -726,11 +930,13 @@ uncertainty. The paths that bind are:
 Stage  Path
 =====  =============================================================================================
 A2     macro read (218 ps typical, 240 ps with the derate), select among the macro, F1 and F2 words,
-       shift, extension, completion register, 644 ps after the macro
-A1     7-bit LQ-ID match over every entry and a 48-bit one-hot select
+       shift, extension, completion register, 644 ps after the macro, with the select of the
+       predicted word over every entry and its 45-bit compare beside it
+A1     7-bit LQ-ID match over every entry, encoded into the buffer read address
 I1     42-bit compares behind a fan-out of ``ENTRIES`` on each invalidate bus
 D2     macro read and the stride crossbar to the four lanes
-S1     registered free-slot bits to the registered probe address
+S1     registered free-slot bits to the probe valid and slot registers and to the load enable of
+       the staged candidates
 =====  =============================================================================================
 
 Long paths are fixed in the RTL until placed timing at the slow corner, with

@@ -14,11 +14,4 @@ package rfp_pkg;
   localparam int NPROBE = 2;
   localparam int NSLOT  = 3;
 
-  // entry states
-  localparam logic [2:0] ST_FREE   = 3'd0;
-  localparam logic [2:0] ST_WAIT   = 3'd1;
-  localparam logic [2:0] ST_PROBED = 3'd2;
-  localparam logic [2:0] ST_FILLED = 3'd3;
-  localparam logic [2:0] ST_DEAD   = 3'd4;
-
 endpackage

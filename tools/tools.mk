@@ -1,0 +1,16 @@
+# synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# place and route, OpenROAD's commands
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# simulation
+SIM = poppy sim
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+# equivalence
+EQUIV = eqcheck
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)

@@ -1,0 +1,164 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN = rfp
+THREADS ?= 8
+ENTRIES ?= 64
+BUILD_ROOT ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SLVT_LIMIT_PCT = 32
+
+B = $(BUILD_ROOT)/$(DESIGN)
+TECH = $(B)/tech
+STAMPS = $(B)/stamps
+LOGS = $(B)/logs
+
+include tools/tools.mk
+
+# environment of every stage script
+export DESIGN THREADS ENTRIES FLOW_HOME PLATFORM_DIR
+export BUILD = $(BUILD_ROOT)
+export TECH_DIR = $(TECH)
+export SDC = constraints/func.sdc
+export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
+
+PNR_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail finish
+STAGE_SCRIPTS = $(addprefix flow/,$(addsuffix .tcl,$(PNR_STAGES)))
+MACRO_LIB_SCRIPT = flow/macro_lib.tcl
+FLOOR_CHECK = scripts/check_floorplan.tcl
+FLOW_OWN = flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) flow/pin_order.tcl flow/image.tcl $(FLOOR_CHECK)
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) $(FLOW_OWN),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
+RTL = $(wildcard rtl/*.sv)
+CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
+PIN_ORDER = $(wildcard doc/pin_order.csv)
+
+.PHONY: all tech synth floorplan place cts route finish image check check-vt check-floorplan check-floorplan-bad check-pin-order model ci signoff clean FORCE
+all: finish
+
+# Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
+# stamp is rewritten only when that hash changes, so a stage is redone only when the content of its inputs changes.
+define input_hash
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(2)'; sha256sum /dev/null $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# technology set-up
+$(STAMPS)/tech.in: FORCE
+	$(call input_hash,flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) $(RTL) $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*,$(PLATFORM_DIR))
+
+$(STAMPS)/tech.ok: $(STAMPS)/tech.in
+	@mkdir -p $(LOGS)
+	rm -rf $(TECH)
+	MACRO_LIB_SCRIPT=$(MACRO_LIB_SCRIPT) tclsh flow/tech_setup.tcl 2>&1 | tee $(LOGS)/0_tech.log
+	touch $@
+
+tech: $(STAMPS)/tech.ok
+
+# synthesis
+$(STAMPS)/synth.in: $(STAMPS)/tech.ok FORCE
+	$(call input_hash,$(SYNTH_SCRIPT) $(RTL) constraints/func.sdc $(TECH)/*,ENTRIES=$(ENTRIES) THREADS=$(THREADS) $(SYNTH_VERSION))
+
+$(STAMPS)/synth.ok: $(STAMPS)/synth.in
+	@mkdir -p $(LOGS)
+	rm -f $(B)/1_synth.v
+	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS)/1_synth.log
+	tclsh scripts/check_vt.tcl $(B)/1_synth.v $(SLVT_LIMIT_PCT) > $(B)/reports/synth_vt_check.txt || tail -1 $(B)/reports/synth_vt_check.txt
+	touch $@
+
+synth: $(STAMPS)/synth.ok
+
+# place-and-route stages: name, script, previous stamp, previous checkpoint, outputs, extra inputs
+define pnr_stage
+$(STAMPS)/$(1).in: $(3) FORCE
+	$$(call input_hash,flow/$(1).tcl $(FLOW_SHARED) $(CONSTRAINTS) $(TECH)/* $(4) $(6),THREADS=$(THREADS) $(PNR_VERSION))
+
+$(STAMPS)/$(1).ok: $(STAMPS)/$(1).in
+	@mkdir -p $(LOGS)
+	rm -f $(5)
+	STAGE=$(1) $(PNR) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
+	@for file in $(5); do test -s $$$$file || { echo "$(1): $$$$file was not written" >&2; exit 1; }; done
+	touch $$@
+endef
+
+$(eval $(call pnr_stage,floorplan,2_1_floorplan,$(STAMPS)/synth.ok,$(B)/1_synth.v,$(B)/2_1_floorplan.odb,$(PIN_ORDER)))
+$(eval $(call pnr_stage,pdn,2_2_pdn,$(STAMPS)/floorplan.ok,$(B)/2_1_floorplan.odb,$(B)/2_2_pdn.odb,))
+$(eval $(call pnr_stage,scan_swap,2_3_scan,$(STAMPS)/pdn.ok,$(B)/2_2_pdn.odb,$(B)/2_3_scan.odb,))
+$(eval $(call pnr_stage,place_global,3_1_gpl,$(STAMPS)/scan_swap.ok,$(B)/2_3_scan.odb,$(B)/3_1_gpl.odb,))
+$(eval $(call pnr_stage,scan_stitch,3_2_stitch,$(STAMPS)/place_global.ok,$(B)/3_1_gpl.odb,$(B)/3_2_stitch.odb,))
+$(eval $(call pnr_stage,place_detail,3_3_place,$(STAMPS)/scan_stitch.ok,$(B)/3_2_stitch.odb,$(B)/3_3_place.odb $(B)/3_3_place.def,))
+$(eval $(call pnr_stage,cts,4_cts,$(STAMPS)/place_detail.ok,$(B)/3_3_place.odb,$(B)/4_cts.odb,))
+$(eval $(call pnr_stage,route_global,5_1_grt,$(STAMPS)/cts.ok,$(B)/4_cts.odb,$(B)/5_1_grt.odb,))
+$(eval $(call pnr_stage,route_detail,5_2_route,$(STAMPS)/route_global.ok,$(B)/5_1_grt.odb,$(B)/5_2_route.odb,))
+$(eval $(call pnr_stage,finish,6_final,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v,))
+
+# layout merged with the cells' GDS by KLayout
+GDS_SCRIPT = flow/merge_gds.py
+$(STAMPS)/gds.in: $(STAMPS)/finish.ok FORCE
+	$(call input_hash,$(GDS_SCRIPT) $(B)/6_final.def $(PLATFORM_DIR)/gds/*,)
+
+$(STAMPS)/gds.ok: $(STAMPS)/gds.in
+	rm -f $(B)/6_final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(GDS_SCRIPT) 2>&1 | tee $(LOGS)/6_gds.log
+	@test -s $(B)/6_final.gds || { echo "gds: $(B)/6_final.gds was not written" >&2; exit 1; }
+	touch $@
+
+floorplan: $(STAMPS)/scan_swap.ok
+place: $(STAMPS)/place_detail.ok
+cts: $(STAMPS)/cts.ok
+route: $(STAMPS)/route_detail.ok
+finish: $(STAMPS)/gds.ok
+
+# placement picture
+image: $(STAMPS)/place_detail.ok
+	STAGE=image QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+
+# own checks on the placed design
+check: check-vt check-floorplan check-floorplan-bad check-pin-order
+
+check-vt: $(STAMPS)/place_detail.ok
+	tclsh scripts/check_vt.tcl $(B)/3_3_place.def $(SLVT_LIMIT_PCT)
+
+check-floorplan: $(STAMPS)/place_detail.ok
+	@test -f $(FLOOR_CHECK) || { echo "$(FLOOR_CHECK) is missing, so the floorplan and scan targets are unchecked" >&2; exit 1; }
+	STAGE=check INPUT=$(B)/2_3_scan.odb $(PNR) $(FLOOR_CHECK) 2>&1 | tee $(LOGS)/check_floorplan_scan.log
+	STAGE=check $(PNR) $(FLOOR_CHECK) 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# the check must fail on a pin order with two pins swapped
+check-floorplan-bad: $(STAMPS)/place_detail.ok
+	! STAGE=check PIN_ORDER=tests/cases/pin_order_swapped.csv $(PNR) $(FLOOR_CHECK) > $(LOGS)/check_floorplan_bad.log 2>&1
+	@grep -i fail $(LOGS)/check_floorplan_bad.log | head -5
+
+# the committed pin order equals the generated one
+check-pin-order:
+	tclsh flow/pin_order.tcl $(B)/pin_order.csv
+	cmp doc/pin_order.csv $(B)/pin_order.csv
+
+# protocol models, outside CI
+ifeq ($(wildcard models/model.mk),)
+model:
+	@echo "models/model.mk is missing, so no protocol model runs" >&2
+	@exit 1
+else
+include models/model.mk
+endif
+
+# continuous integration
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) place
+	signoff run signoff/$(DESIGN).toml --early $(B)/3_3_place.def
+	$(MAKE) check
+
+# whole sign-off from a clean build
+signoff: finish check
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(B)
+
+FORCE:

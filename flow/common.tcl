@@ -1,0 +1,120 @@
+set design rfp
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set level_dir $build/$design
+set report_dir $level_dir/reports
+set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "$level_dir/tech"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+file mkdir $report_dir
+set_thread_count $threads
+
+# libraries
+# the technology set-up lists them in its folder; before it has run, the kit's own files stand in
+proc tech_list {name} {
+  set handle [open $::tech_dir/$name]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $lines
+}
+if {[file exists $tech_dir/lef.txt]} {
+  set lef_files [tech_list lef.txt]
+} else {
+  set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+  foreach vt {L R SL} {
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  lappend lef_files $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef
+}
+proc corner_libs {corner kit_tag} {
+  if {[file exists $::tech_dir/${corner}_libs.txt]} {
+    return [tech_list ${corner}_libs.txt]
+  }
+  set lib_dir $::platform/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${kit_tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${kit_tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_tag}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_tag}_nldm_211120.lib.gz
+  }
+  lappend files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
+  return $files
+}
+
+# stage input
+set stage_inputs {
+  floorplan    1_synth.v
+  pdn          2_1_floorplan.odb
+  scan_swap    2_2_pdn.odb
+  place_global 2_3_scan.odb
+  scan_stitch  3_1_gpl.odb
+  place_detail 3_2_stitch.odb
+  cts          3_3_place.odb
+  route_global 4_cts.odb
+  route_detail 5_1_grt.odb
+  finish       5_2_route.odb
+  image        3_3_place.def
+  check        3_3_place.odb
+}
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
+if {![dict exists $stage_inputs $stage]} {
+  error "STAGE must be one of: [dict keys $stage_inputs]"
+}
+set input $level_dir/[dict get $stage_inputs $stage]
+if {[info exists ::env(INPUT)]} {
+  set input $::env(INPUT)
+}
+if {![file exists $input]} {
+  error "stage $stage needs $input"
+}
+
+# corners
+if {[file extension $input] ne ".odb"} {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+}
+define_corners slow fast
+foreach lib [corner_libs slow SS] {
+  read_liberty -corner slow $lib
+}
+foreach lib [corner_libs fast FF] {
+  read_liberty -corner fast $lib
+}
+
+switch -- [file extension $input] {
+  .v {
+    read_verilog $input
+    link_design $design
+  }
+  .odb {
+    read_db $input
+  }
+  .def {
+    read_def $input
+  }
+}
+
+# wire rc
+source $platform/setRC.tcl
+
+# the kit gives M8 and M9 no resistance, which stops the supply drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# layers
+set signal_layers M2-M7
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+  set_routing_layers -signal $signal_layers
+}
+
+# cells barred from repair
+if {[file exists $tech_dir/dont_use.txt]} {
+  set dont_use [tech_list dont_use.txt]
+} else {
+  set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+}
+set_dont_use $dont_use
+set tap_cell [expr {[file exists $tech_dir/tap_cells.txt] ? [lindex [tech_list tap_cells.txt] 0] : "TAPCELL_ASAP7_75t_L"}]

@@ -3,8 +3,9 @@ Protocol models
 
 The entry protocol (allocation, probe, fill, invalidate, AGU match and LQ-ID reuse) is checked in two Murphi models
 in ``models/protocol``. ``make model`` generates each verifier with Rumur, compiles it with ``-O2 -mcx16``, and runs
-it with a limit of five minutes. A run fails when a check fails or the limit is reached. The verifiers and logs are
-written to ``$(BUILD)``, which defaults to ``build/model``. The target is not part of CI.
+it on four threads (``MODEL_THREADS``) with a limit of five minutes (``MODEL_LIMIT``). A run fails when a check
+fails, a cover is not reached or the limit is reached. The logs are written to ``MODEL_BUILD``, which defaults to
+``build/model``. The target is not part of CI.
 
 Both models have two entries and two LQ IDs, which is the smallest size at which an allocation, a late fill and an
 LQ-ID reuse can meet on one entry. The cache and store queue follow the interface rules of the specification. A store
@@ -32,6 +33,19 @@ the ones that the specification states: the F1 tag taken into the A1 source, the
 the I1 kill bit registered at A1. The buffer macro is written at the edge ending F1 and read at the edge ending A1. A
 read of a row that is written at the same edge returns an undefined word, and a hit on such a word is an error.
 
+The LQ IDs are a scalarset, so that states which differ only by a renaming of the LQ IDs are stored once. A register
+whose value can no longer change the outcome is undefined or set to a fixed value at the edge that loads it, so that
+equivalent states merge. This applies to the following registers:
+
+* A staged probe candidate is cleared when its entry leaves WAIT.
+* The registered free-slot count is limited to the number of staged candidates, and the slot input is limited to
+  the number of WAIT entries.
+* The F2 copy is held only when the load in A2 takes the F2 bypass.
+* The AGU offset is held only while the load has a live entry. The A2 word source, owner and offset are held only
+  when the address equals the prediction and the entry was not killed in A1, since otherwise the load misses.
+
+None of these removes a behaviour, because a merged register is not read again before it is reloaded.
+
 Checks
 ------
 
@@ -48,6 +62,10 @@ Checks
        cycle or earlier. The word is of the load's physical line.
    * - Unexpected message
      - A fill to a FREE, WAIT or FILLED entry, and a probe of an entry whose fill is still due, are errors.
+   * - Allocation beside an A2 free
+     - Pipeline model only. An entry allocated in D4 is WAIT with the new LQ ID at the next edge, also when A2 frees
+       the same entry in that cycle. A cover shows that an entry killed at the end of A1 is allocated in the cycle of
+       its A2 free.
    * - No lost entry
      - Every PROBED or DEAD entry has its probe or fill in flight, and from every reachable state each entry can
        reach FREE (Rumur liveness).
@@ -66,7 +84,8 @@ The models rest on the following readings of the specification:
 * A load sends its AGU address no earlier than the cycle in which its dispatch is in D4.
 * An LQ ID is dispatched again only after the AGU of its previous load has left A2.
 * The free at A2 applies only to a live entry. An entry that was killed at the end of A1 is FREE in A2 and may be
-  allocated in that cycle, and the allocation then takes effect. The RTL must not let the A2 free override it.
+  allocated in that cycle, and the allocation then takes effect. The RTL must not let the A2 free override it, and
+  the pipeline model checks this case.
 * An entry that A2 frees while the probe stage issues it becomes DEAD (P with K).
 
 Limits
@@ -77,8 +96,10 @@ The pipeline model leaves out the following, to stay within the time limit:
 * Each bank holds one entry, so a bank never chooses between two WAIT candidates, and the entry-group pointer of
   the allocation is not modelled (the lowest FREE entry is taken).
 * There is one load pipe, one invalidate lane and at most one fill at the pins in a cycle.
-* Every prediction has the same line offset, invalidates carry page 0 only and the translation does not change.
-  These cases are covered by the message model.
+* Every prediction has the same line offset, and every invalidate carries the predicted line on page 0. The
+  translation does not change. Pages and other line offsets are covered by the message model. A store to another
+  line would match no entry and no word in this model, and would only hold the store queue for a while, so it is
+  left out.
 * The store queue holds one store. Snoops behave like stores and are not modelled apart.
 * Word addresses within a line, loads that cross their 8-byte word, and the shift and extension of the data are
   left out.
@@ -86,13 +107,17 @@ The pipeline model leaves out the following, to stay within the time limit:
 Results
 -------
 
+The runs below used four threads. The pipeline model spends about 10 s on the search and the rest on the liveness
+proof, which Rumur runs on one thread after the search. A whole ``make model`` run, with generation and compilation,
+takes under a minute.
+
 .. list-table::
    :header-rows: 1
 
    * - Model
      - States
      - Rules fired
-     - Run time (4 threads)
+     - Run time
      - Result
    * - Message model
      - 77,288
@@ -100,16 +125,54 @@ Results
      - 1 s
      - no error
    * - Pipeline model
-     - about 1,000,000
-     - about 20,600,000
-     - over 300 s
-     - time limit reached
+     - 48,958
+     - 2,338,686
+     - 39 to 41 s
+     - no error, liveness proved
+   * - Pipeline model before the reductions above
+     - 1,001,616
+     - 82,134,816
+     - 268 s for the search alone
+     - no error, liveness not proved (1,506,645 constraints left at 300 s)
 
-The pipeline model explored its whole state space in about 280 s without a failed assertion or invariant, but the
-liveness step that follows had proved only about 20,000 of 1,500,000 constraints when the limit was reached. Its
-``make model`` run therefore fails, and the no-lost-entry check of the pipeline model is open. The liveness property
-must be taken out of this model, or the model cut further, before the run can pass.
+No counterexample to the protocol has been found. To confirm that the checks work, each model was run with one fault
+put into a copy of it. Every faulty copy failed, with the message in the table below.
 
-No counterexample to the protocol has been found. To confirm that the checks work, the message model was run with
-PROBED plus K going to FREE instead of DEAD. It failed within a second on the trace: allocate entry 1, probe it, the
-cache misses, a store to the same line offset kills the entry, and the late fill reaches a FREE entry.
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Fault
+     - Message
+     - States
+   * - Message model
+     - PROBED with K goes to FREE instead of DEAD
+     - a probed or dead entry has its probe or fill in flight
+     - 121
+   * - Pipeline model
+     - PROBED with K goes to FREE instead of DEAD
+     - a probed or dead entry has its probe or fill in flight
+     - 1,276
+   * - Pipeline model
+     - the A2 free wins over the allocation of the same entry
+     - allocation lost to a free of the entry in the same cycle
+     - 648
+   * - Pipeline model
+     - I1 never kills a FILLED entry
+     - hit on a word older than a store invalidated by the AGU cycle
+     - 30,220
+   * - Pipeline model
+     - A2 does not take the F1 word of a pending fill
+     - completion differs from the stated fill and invalidate outcome
+     - 13,141
+   * - Pipeline model
+     - a DEAD entry stays DEAD on a fill with ``fill_ok`` clear
+     - a probed or dead entry has its probe or fill in flight
+     - 6,331
+   * - Pipeline model without the invariant
+     - a DEAD entry stays DEAD on a fill with ``fill_ok`` clear
+     - liveness property "every entry can be freed" violated (after 103 s)
+     - 53,866
+
+The PROBED, I1, F1 word and DEAD faults were also put into the pipeline model before the reductions, and each failed
+with the same message.

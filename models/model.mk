@@ -23,7 +23,7 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%
 	timeout $(MODEL_LIMIT) $< > $@.part 2>&1; status=$$?; \
 	end=$$(date +%s); \
 	echo "run time $$((end - start)) s, exit status $$status" >> $@.part; \
-	grep -E "states, .* rules fired" $@.part; tail -n 1 $@.part; \
+	grep -E "cover \".* hit|states, .* rules fired" $@.part; tail -n 1 $@.part; \
 	if [ $$status -eq 124 ]; then echo "$*: time limit of $(MODEL_LIMIT) s reached"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $@.part; then echo "$*: check failed, see $@.part"; exit 1; fi; \
 	mv $@.part $@

@@ -3,7 +3,7 @@
 
 type
   entry_t: 0..1;
-  lqid_t: 0..1;
+  lqid_t: scalarset(2);
   page_t: 0..1;
   offset_t: 0..1;
   slots_t: 0..2;
@@ -60,15 +60,15 @@ type
     offset: offset_t;
   end;
 
+  -- usable: the address equals the prediction and no invalidate killed the entry in A1
   match_r: record
     valid: boolean;
     lqid: lqid_t;
     offset: offset_t;
     matched: boolean;
     tag: entry_t;
-    predicted: offset_t;
+    usable: boolean;
     source: source_t;
-    killed: boolean;
     owner: boolean;
     expect_hit: boolean;
     macro_word: word_r;
@@ -94,6 +94,19 @@ var
 function live(e: entry_t): boolean;
 begin
   return entry[e].state = WAIT | entry[e].state = PROBED | entry[e].state = FILLED;
+end;
+
+function waiting(): slots_t;
+var
+  count: slots_t;
+begin
+  count := 0;
+  for e: entry_t do
+    if entry[e].state = WAIT then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 function older(a: age_t): age_t;
@@ -152,19 +165,23 @@ begin
 end;
 
 -- pin inputs of one cycle:
---   dispatch 0 none, 1..2 lqid without allocation, 3..4 lqid with allocation
---   agu 0 none, 1..4 lqid and address offset
---   invalidate 0 none, 1..2 store line offset on page 0, 3 inv_all, 4 store written to the cache
+--   dispatch 0 none, 1 without allocation, 2 with allocation, of dispatch_lqid
+--   agu 0 none, 1 address at the predicted offset, 2 at the other offset, of agu_lqid
+--   store 0 none, 1 invalidate at the pins or, with a store pending, its cache write, 2 inv_all
 --   fill 0 none, 1..2 lane 0 with fill_ok set or clear, 3..4 lane 1
-ruleset dispatch: 0..4; agu: 0..4; invalidate: 0..4; fill: 0..4; slots: slots_t do
+--   slots free probe slots, at most the number of WAIT entries
+-- an idle dispatch or AGU takes the LQ ID of the other, so that no cycle is tried twice
+ruleset dispatch: 0..2; dispatch_lqid: lqid_t; agu: 0..2; agu_lqid: lqid_t;
+        store: 0..2; fill: 0..4; slots: slots_t do
 rule "cycle"
-  (dispatch = 0 | load[(dispatch + 1) % 2] = IDLE
-     & !(agu_a1.valid & agu_a1.lqid = (dispatch + 1) % 2)
-     & !(match_a2.valid & match_a2.lqid = (dispatch + 1) % 2))
-  & (agu = 0 | load[(agu - 1) / 2] = ISSUED
-     | dispatch != 0 & (dispatch + 1) % 2 = (agu - 1) / 2)
-  & (invalidate = 0 | invalidate = 3 | (invalidate = 4) = store_valid)
+  (dispatch != 0 | dispatch_lqid = agu_lqid)
+  & (agu != 0 | agu_lqid = dispatch_lqid)
+  & (dispatch = 0 | load[dispatch_lqid] = IDLE
+     & !(agu_a1.valid & agu_a1.lqid = dispatch_lqid)
+     & !(match_a2.valid & match_a2.lqid = dispatch_lqid))
+  & (agu = 0 | load[agu_lqid] = ISSUED | dispatch != 0 & dispatch_lqid = agu_lqid)
   & (fill = 0 | cache[(fill - 1) / 2].valid & (fill % 2 = 0 | !cache[(fill - 1) / 2].blocked))
+  & slots <= waiting()
 ==>
 var
   allocate: array [entry_t] of boolean;
@@ -180,8 +197,8 @@ var
   next_cache: array [entry_t] of fill_r;
   fill_f0: fill_r;
   next_match: match_r;
+  invalidate: boolean;
   inv_line: line_t;
-  dispatch_lqid: lqid_t;
   found: boolean;
   hit: boolean;
   word: word_r;
@@ -223,9 +240,10 @@ begin
   end;
 
   -- store invalidate at the I0 pins marks every copy of the old word
-  if invalidate = 1 | invalidate = 2 then
+  invalidate := store = 1 & !store_valid;
+  if invalidate then
     inv_line.page := 0;
-    inv_line.offset := invalidate - 1;
+    inv_line.offset := 0;
     for e: entry_t do
       if entry[e].state = FILLED then
         mark(macro[e], inv_line);
@@ -243,7 +261,7 @@ begin
     if fill_f2.valid & fill_f2.ok then
       mark(fill_f2.word, inv_line);
     end;
-    if match_a2.valid & match_a2.matched & match_a2.source = MACRO
+    if match_a2.valid & match_a2.matched & match_a2.usable & match_a2.source = MACRO
        & !isundefined(match_a2.macro_word.age) then
       mark(match_a2.macro_word, inv_line);
     end;
@@ -251,13 +269,12 @@ begin
 
   -- D4: LQ-ID kill and allocation into an entry free at the start of the cycle
   if dispatch != 0 then
-    dispatch_lqid := (dispatch + 1) % 2;
     for e: entry_t do
       if live(e) & entry[e].lqid = dispatch_lqid then
         kill[e] := true;
       end;
     end;
-    if dispatch >= 3 then
+    if dispatch = 2 then
       found := false;
       for e: entry_t do
         if !found & entry[e].state = FREE then
@@ -335,7 +352,6 @@ begin
   next_match.valid := agu_a1.valid;
   if agu_a1.valid then
     next_match.lqid := agu_a1.lqid;
-    next_match.offset := agu_a1.offset;
     next_match.matched := false;
     next_match.expect_hit := false;
     matches := 0;
@@ -344,18 +360,20 @@ begin
         matches := matches + 1;
         next_match.matched := true;
         next_match.tag := e;
-        next_match.predicted := entry[e].offset;
-        next_match.owner := entry[e].owner;
-        next_match.killed := inv_kill[e];
-        if entry[e].state = FILLED & !(fill_f1.valid & fill_f1.tag = e) then
-          next_match.source := MACRO;
-          next_match.macro_word := macro[e];
-        elsif entry[e].state = PROBED & fill_f1.valid & fill_f1.tag = e & fill_f1.ok then
-          next_match.source := BYPASS_F2;
-        elsif entry[e].state = PROBED & !(fill_f1.valid & fill_f1.tag = e) then
-          next_match.source := PENDING;
-        else
-          next_match.source := NOSOURCE;
+        next_match.usable := entry[e].offset = agu_a1.offset & !inv_kill[e];
+        if next_match.usable then
+          next_match.offset := agu_a1.offset;
+          next_match.owner := entry[e].owner;
+          if entry[e].state = FILLED & !(fill_f1.valid & fill_f1.tag = e) then
+            next_match.source := MACRO;
+            next_match.macro_word := macro[e];
+          elsif entry[e].state = PROBED & fill_f1.valid & fill_f1.tag = e & fill_f1.ok then
+            next_match.source := BYPASS_F2;
+          elsif entry[e].state = PROBED & !(fill_f1.valid & fill_f1.tag = e) then
+            next_match.source := PENDING;
+          else
+            next_match.source := NOSOURCE;
+          end;
         end;
 
         -- reference outcome: an ok fill at the F0 pins up to one cycle after the AGU address hits
@@ -372,7 +390,7 @@ begin
   if match_a2.valid then
     hit := false;
     if match_a2.matched then
-      if match_a2.predicted = match_a2.offset & !match_a2.killed then
+      if match_a2.usable then
         switch match_a2.source
         case MACRO:
           assert !isundefined(match_a2.macro_word.age) "macro word read while it is written";
@@ -390,9 +408,7 @@ begin
         else
         end;
       end;
-      if entry[match_a2.tag].state != FREE then
-        kill[match_a2.tag] := true;
-      end;
+      kill[match_a2.tag] := true;
     end;
     if hit then
       assert word.owner = match_a2.owner "hit on a word filled for another owner";
@@ -456,6 +472,15 @@ begin
         next[e].state := FREE;
       end;
     end;
+
+    -- an entry killed at the end of A1 can be allocated while A2 frees it
+    if allocate[e] then
+      assert next[e].state = WAIT & next[e].lqid = dispatch_lqid
+        "allocation lost to a free of the entry in the same cycle";
+      if match_a2.valid & match_a2.matched & match_a2.tag = e then
+        cover "allocation in the cycle of an A2 free of the entry" true;
+      end;
+    end;
   end;
 
   -- macro write at the edge ending F1, idle rows undefined
@@ -482,20 +507,30 @@ begin
     entry[e] := next[e];
   end;
 
-  -- register stages
+  -- register stages, with a staged candidate kept only while its entry waits
   for k: entry_t do
-    staged[k] := next_staged[k];
+    staged[k] := next_staged[k] & entry[k].state = WAIT;
     probe_s2[k] := next_probe[k];
     if next_cache[k].valid & next_cache[k].ok then
       advance(next_cache[k].word);
     end;
     cache[k] := next_cache[k];
   end;
-  slots_s1 := slots;
 
-  fill_f2 := fill_f1;
-  if fill_f2.valid & fill_f2.ok then
+  -- free slots beyond the staged candidates change nothing
+  slots_s1 := 0;
+  for k: entry_t do
+    if staged[k] & slots_s1 < slots then
+      slots_s1 := slots_s1 + 1;
+    end;
+  end;
+
+  -- F2 is read only by an A2 bypass
+  if next_match.valid & next_match.matched & next_match.usable & next_match.source = BYPASS_F2 then
+    fill_f2 := fill_f1;
     advance(fill_f2.word);
+  else
+    clear_fill(fill_f2);
   end;
   fill_f1 := fill_f0;
   if fill_f1.valid & fill_f1.ok then
@@ -503,35 +538,40 @@ begin
   end;
 
   undefine inv_i1;
-  inv_i1.valid := invalidate != 0 & invalidate != 4;
-  if invalidate = 3 then
+  inv_i1.valid := invalidate | store = 2;
+  if store = 2 then
     inv_i1.all := true;
-  elsif inv_i1.valid then
+  elsif invalidate then
     inv_i1.all := false;
     inv_i1.line := inv_line;
   end;
 
-  if next_match.valid & next_match.matched & next_match.source = MACRO
+  if next_match.valid & next_match.matched & next_match.usable & next_match.source = MACRO
      & !isundefined(next_match.macro_word.age) then
     advance(next_match.macro_word);
   end;
   match_a2 := next_match;
 
+  -- the AGU offset is kept only while the load has a live entry to match in A1
   undefine agu_a1;
   agu_a1.valid := agu != 0;
   if agu != 0 then
-    agu_a1.lqid := (agu - 1) / 2;
-    agu_a1.offset := (agu - 1) % 2;
-    load[agu_a1.lqid] := IDLE;
+    agu_a1.lqid := agu_lqid;
+    load[agu_lqid] := IDLE;
+    for e: entry_t do
+      if live(e) & entry[e].lqid = agu_lqid then
+        agu_a1.offset := agu - 1;
+      end;
+    end;
   end;
-  if dispatch != 0 & !(agu != 0 & agu_a1.lqid = dispatch_lqid) then
+  if dispatch != 0 & !(agu != 0 & agu_lqid = dispatch_lqid) then
     load[dispatch_lqid] := ISSUED;
   end;
 
-  if invalidate = 1 | invalidate = 2 then
+  if invalidate then
     store_valid := true;
     store_line := inv_line;
-  elsif invalidate = 4 then
+  elsif store = 1 then
     store_valid := false;
     undefine store_line;
   end;

@@ -98,7 +98,7 @@ module rfp_context_pred
   always_comb begin
     for (int i = 0; i < NDISP; i++) begin
       lane_index[i] = d1_pc[ADDR_W*i+2 +: 9] ^ history[8:0];
-      lane_tag[i]   = d1_pc[ADDR_W*i+11 +: CTAG_W] ^ {history[11:9], 5'b00000};
+      lane_tag[i]   = context_tag(d1_pc[ADDR_W*i +: ADDR_W]) ^ {history[11:9], 5'b00000};
       lane_bank[i]  = lane_index[i][1:0];
       lane_row[i]   = lane_index[i][8:2];
       lane_live[i]  = d1_valid[i] & ~sweeping;

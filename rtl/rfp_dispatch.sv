@@ -56,6 +56,8 @@ module rfp_dispatch
   localparam int CTX_W     = 17;
   localparam int LOW_W     = 8;
   localparam int CONF_W    = 2;
+  localparam int BANKS     = 4;
+  localparam int BANK_W    = LQID_W - 2;
 
   function automatic logic [3:0] count_saturated(input logic [ROWS-1:0] bits);
     logic [1:0] level1 [64];
@@ -103,13 +105,13 @@ module rfp_dispatch
     d1_lqid <= disp_lqid;
   end
 
-  // lane fields in D1; the stride key is pc[16:2] (tag, row, bank)
+  // lane fields in D1; the stride key is the folded tag, row and bank (pc[11:2])
   logic [NDISP-1:0][KEY_W-1:0] d1_key;
   logic [NDISP-1:0][CTX_W-1:0] d1_ctx;
 
   always_comb begin
     for (int i = 0; i < NDISP; i++) begin
-      d1_key[i] = d1_pc[ADDR_W*i+2 +: KEY_W];
+      d1_key[i] = {stride_tag(d1_pc[ADDR_W*i +: ADDR_W]), d1_pc[ADDR_W*i+2 +: 10]};
       d1_ctx[i] = {d1_ctx_tag[8*i +: 8], d1_ctx_index[9*i +: 9]};
     end
   end
@@ -152,9 +154,51 @@ module rfp_dispatch
     end
   end
 
-  // row selects of the write and clear sources
-  logic [NDISP-1:0][ROWS-1:0]   d1_select;
-  logic [NDISP-1:0][ROWS-1:0]   d4_select;
+  // bank of each lane; the lanes of one cycle never share a bank
+  logic [BANKS-1:0][NDISP-1:0] d1_bank_lane;
+  logic [BANKS-1:0][NDISP-1:0] d4_bank_lane;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < NDISP; i++) begin
+        d1_bank_lane[b][i] = d1_valid[i] & (d1_lqid[i][1:0] == 2'(b));
+        d4_bank_lane[b][i] = d4_valid[i] & (d4_lqid_q[i][1:0] == 2'(b));
+      end
+    end
+  end
+
+  // write data of each bank
+  logic [BANKS-1:0]              d1_bank_write;
+  logic [BANKS-1:0]              d4_bank_write;
+  logic [BANKS-1:0][BANK_W-1:0]  d1_bank_row;
+  logic [BANKS-1:0][BANK_W-1:0]  d4_bank_row;
+  logic [BANKS-1:0][KEY_W-1:0]   bank_key;
+  logic [BANKS-1:0][CTX_W-1:0]   bank_ctx;
+  logic [BANKS-1:0][LOW_W-1:0]   bank_low;
+  logic [BANKS-1:0][CONF_W-1:0]  bank_conf;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      d1_bank_write[b] = |d1_bank_lane[b];
+      d4_bank_write[b] = |d4_bank_lane[b];
+      d1_bank_row[b]   = '0;
+      d4_bank_row[b]   = '0;
+      bank_key[b]      = '0;
+      bank_ctx[b]      = '0;
+      bank_low[b]      = '0;
+      bank_conf[b]     = '0;
+      for (int i = 0; i < NDISP; i++) begin
+        d1_bank_row[b] = d1_bank_row[b] | ({BANK_W{d1_bank_lane[b][i]}} & d1_lqid[i][LQID_W-1:2]);
+        d4_bank_row[b] = d4_bank_row[b] | ({BANK_W{d4_bank_lane[b][i]}} & d4_lqid_q[i][LQID_W-1:2]);
+        bank_key[b]    = bank_key[b] | ({KEY_W{d1_bank_lane[b][i]}} & d1_key[i]);
+        bank_ctx[b]    = bank_ctx[b] | ({CTX_W{d1_bank_lane[b][i]}} & d1_ctx[i]);
+        bank_low[b]    = bank_low[b] | ({LOW_W{d4_bank_lane[b][i]}} & d4_low[i]);
+        bank_conf[b]   = bank_conf[b] | ({CONF_W{d4_bank_lane[b][i]}} & d4_conf[i]);
+      end
+    end
+  end
+
+  // row enables; row r sits in bank r[1:0] at bank row r[6:2]
   logic [NAGU-1:0][LQID_W-1:0]  a1_id;
   logic [NAGU-1:0][ROWS-1:0]    a1_select;
   logic [ROWS-1:0]              d1_write;
@@ -165,48 +209,12 @@ module rfp_dispatch
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      for (int i = 0; i < NDISP; i++) begin
-        d1_select[i][r] = d1_valid[i] & (d1_lqid[i] == LQID_W'(r));
-        d4_select[i][r] = d4_valid[i] & (d4_lqid_q[i] == LQID_W'(r));
-      end
+      d1_write[r] = d1_bank_write[r % BANKS] & (d1_bank_row[r % BANKS] == BANK_W'(r / BANKS));
+      d4_write[r] = d4_bank_write[r % BANKS] & (d4_bank_row[r % BANKS] == BANK_W'(r / BANKS));
+      a1_clear[r] = 1'b0;
       for (int p = 0; p < NAGU; p++) begin
         a1_select[p][r] = a1_valid[p] & (a1_id[p] == LQID_W'(r));
-      end
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      d1_write[r] = 1'b0;
-      d4_write[r] = 1'b0;
-      a1_clear[r] = 1'b0;
-      for (int i = 0; i < NDISP; i++) begin
-        d1_write[r] = d1_write[r] | d1_select[i][r];
-        d4_write[r] = d4_write[r] | d4_select[i][r];
-      end
-      for (int p = 0; p < NAGU; p++) begin
-        a1_clear[r] = a1_clear[r] | a1_select[p][r];
-      end
-    end
-  end
-
-  // write data of each row; lanes of one cycle carry distinct LQ IDs
-  logic [ROWS-1:0][KEY_W-1:0]  write_key;
-  logic [ROWS-1:0][CTX_W-1:0]  write_ctx;
-  logic [ROWS-1:0][LOW_W-1:0]  write_low;
-  logic [ROWS-1:0][CONF_W-1:0] write_conf;
-
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      write_key[r]  = '0;
-      write_ctx[r]  = '0;
-      write_low[r]  = '0;
-      write_conf[r] = '0;
-      for (int i = 0; i < NDISP; i++) begin
-        write_key[r]  = write_key[r] | ({KEY_W{d1_select[i][r]}} & d1_key[i]);
-        write_ctx[r]  = write_ctx[r] | ({CTX_W{d1_select[i][r]}} & d1_ctx[i]);
-        write_low[r]  = write_low[r] | ({LOW_W{d4_select[i][r]}} & d4_low[i]);
-        write_conf[r] = write_conf[r] | ({CONF_W{d4_select[i][r]}} & d4_conf[i]);
+        a1_clear[r]     = a1_clear[r] | a1_select[p][r];
       end
     end
   end
@@ -220,8 +228,23 @@ module rfp_dispatch
   logic [GROUPS-1:0]            group_enable;
   logic [GROUPS-1:0]            group_clk;
 
+  // group enables straight from the lanes, ahead of the bank selection
+  logic [GROUPS-1:0] d1_group;
+  logic [GROUPS-1:0] d4_group;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      d1_group[g] = 1'b0;
+      d4_group[g] = 1'b0;
+      for (int i = 0; i < NDISP; i++) begin
+        d1_group[g] = d1_group[g] | (d1_valid[i] & (d1_lqid[i][LQID_W-1:3] == 4'(g)));
+        d4_group[g] = d4_group[g] | (d4_valid[i] & (d4_lqid_q[i][LQID_W-1:3] == 4'(g)));
+      end
+    end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    assign group_enable[g] = rst | (|d1_write[GROUP*g +: GROUP]) | (|d4_write[GROUP*g +: GROUP]) | (|a1_clear[GROUP*g +: GROUP]);
+    assign group_enable[g] = rst | d1_group[g] | d4_group[g] | (|a1_clear[GROUP*g +: GROUP]);
 
     rfp_clock_gate u_gate (
       .clk         (clk),
@@ -232,6 +255,7 @@ module rfp_dispatch
 
     for (genvar k = 0; k < GROUP; k++) begin : g_row
       localparam int R = GROUP * g + k;
+      localparam int B = R % BANKS;
 
       logic              inflight;
       logic [KEY_W-1:0]  key;
@@ -252,8 +276,8 @@ module rfp_dispatch
 
       always_ff @(posedge group_clk[g]) begin
         if (d1_write[R]) begin
-          key <= write_key[R];
-          ctx <= write_ctx[R];
+          key <= bank_key[B];
+          ctx <= bank_ctx[B];
         end
       end
 
@@ -263,8 +287,8 @@ module rfp_dispatch
           low  <= '0;
           conf <= '0;
         end else if (d4_write[R]) begin
-          low  <= write_low[R];
-          conf <= write_conf[R];
+          low  <= bank_low[B];
+          conf <= bank_conf[B];
         end
       end
 
@@ -376,11 +400,13 @@ module rfp_dispatch
   // lookups
   assign ev_lookup = 3'(d4_valid[0]) + 3'(d4_valid[1]) + 3'(d4_valid[2]) + 3'(d4_valid[3]);
 
-  // interface rule: lanes of one cycle carry distinct LQ IDs
-  for (genvar i = 0; i < NDISP; i++) begin : g_lqid_rule
-    for (genvar j = i + 1; j < NDISP; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst)
-        !(disp_valid[i] && disp_valid[j] && disp_lqid[LQID_W*i +: LQID_W] == disp_lqid[LQID_W*j +: LQID_W]));
+  // interface rule
+  for (genvar i = 0; i < NDISP; i++) begin : g_check_bank
+    for (genvar j = i + 1; j < NDISP; j++) begin : g_other
+      a_lqid_bank : assert property (
+        @(posedge clk) disable iff (rst)
+        !(disp_valid[i] && disp_valid[j] && disp_lqid[LQID_W*i +: 2] == disp_lqid[LQID_W*j +: 2])
+      );
     end
   end
 

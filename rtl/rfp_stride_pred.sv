@@ -81,7 +81,7 @@ module rfp_stride_pred
     for (int i = 0; i < NDISP; i++) begin
       lane_bank[i] = d1_pc[ADDR_W*i+2 +: 3];
       lane_row[i]  = d1_pc[ADDR_W*i+5 +: ROW_W];
-      lane_tag[i]  = d1_pc[ADDR_W*i+12 +: TAG_W5];
+      lane_tag[i]  = stride_tag(d1_pc[ADDR_W*i +: ADDR_W]);
       lane_live[i] = d1_valid[i] & ~sweeping;
     end
   end

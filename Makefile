@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 DESIGN = rfp
 THREADS ?= 8
-ENTRIES ?= 64
+ENTRIES ?= 24
 BUILD_ROOT ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -36,7 +36,7 @@ RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image check check-vt check-floorplan check-floorplan-bad check-pin-order model ci signoff clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image check check-vt check-floorplan check-floorplan-bad check-pin-order scan-sim scan-sim-bad xprop-sim model ci signoff clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -138,6 +138,30 @@ check-pin-order:
 	tclsh flow/pin_order.tcl $(B)/pin_order.csv
 	cmp doc/pin_order.csv $(B)/pin_order.csv
 
+# scan shift through every chain of a stitched netlist, the placed one until the finish stage writes its own
+SCAN_NETLIST ?= $(B)/3_3_place.v
+SCAN_CHAINS = $(B)/reports/scan_chains.txt
+SIM_DIR = $(B)/sim
+SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)"
+
+$(B)/3_3_place.v: $(STAMPS)/place_detail.ok scripts/write_netlist.tcl
+	INPUT=$(B)/3_3_place.odb OUTPUT=$@ $(PNR) scripts/write_netlist.tcl > $(LOGS)/3_3_netlist.log 2>&1
+
+$(B)/6_final.v: $(STAMPS)/finish.ok
+
+scan-sim: $(SCAN_NETLIST)
+	$(SIM_ENV) scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan
+
+# the same simulation must fail on a copy of the netlist in which one chain skips a flop
+scan-sim-bad: $(SCAN_NETLIST)
+	@mkdir -p $(SIM_DIR)/scan_bad
+	python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan_bad/netlist.v
+	! $(SIM_ENV) scripts/scan_sim.sh $(SIM_DIR)/scan_bad/netlist.v $(SCAN_CHAINS) $(SIM_DIR)/scan_bad
+
+# four-state run of the RTL from reset with traffic: no control output may be unknown once reset ends
+xprop-sim:
+	$(SIM_ENV) scripts/xprop_sim.sh $(SIM_DIR)/xprop ENTRIES=$(ENTRIES) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
+
 # protocol models, outside CI
 ifeq ($(wildcard models/model.mk),)
 model:
@@ -155,7 +179,8 @@ ci:
 	$(MAKE) check
 
 # whole sign-off from a clean build
-signoff: finish check
+signoff: finish check xprop-sim
+	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(B)/6_final.v
 	signoff run signoff/$(DESIGN).toml
 
 clean:

@@ -1,7 +1,7 @@
 module rfp
   import rfp_pkg::*;
 #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         clk_reg,

@@ -207,9 +207,10 @@ module rfp_entries
 
   // protocol checks
   for (genvar k = 0; k < NPROBE; k++) begin : g_check_lane
+    // a fill may find its entry FREE when it answers a probe sent before a core reset
     a_fill_state : assert property (
       @(posedge clk) disable iff (rst)
-      f1_valid[k] |-> 1'((st_probed | st_dead) >> f1_tag[TAG_W*k +: TAG_W])
+      f1_valid[k] |-> (int'(f1_tag[TAG_W*k +: TAG_W]) < ENTRIES) && !1'((st_wait | st_filled) >> f1_tag[TAG_W*k +: TAG_W])
     );
 
     a_probe_state : assert property (

@@ -10,6 +10,7 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 # simulation
 SIM = poppy sim
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
+SIMULATE = tools/simulate.sh
 
 # equivalence
 EQUIV = eqcheck

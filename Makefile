@@ -157,6 +157,7 @@ scan-sim-bad: $(SCAN_NETLIST)
 	@mkdir -p $(SIM_DIR)/scan_bad
 	python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan_bad/netlist.v
 	! $(SIM_ENV) scripts/scan_sim.sh $(SIM_DIR)/scan_bad/netlist.v $(SCAN_CHAINS) $(SIM_DIR)/scan_bad
+	@echo "scan-sim-bad: PASS, the broken chain was caught"
 
 # four-state run of the RTL from reset with traffic: no control output may be unknown once reset ends
 xprop-sim:

@@ -88,7 +88,7 @@ module rfp_buffer
   // protocol checks
   for (genvar k = 0; k < NPROBE; k++) begin : g_check_lane
     a_fill_bank : assert property (
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst !== 1'b0)
       f1_valid[k] |-> f1_tag[TAG_W*k] == 1'(k)
     );
   end

@@ -404,7 +404,7 @@ module rfp_dispatch
   for (genvar i = 0; i < NDISP; i++) begin : g_check_bank
     for (genvar j = i + 1; j < NDISP; j++) begin : g_other
       a_lqid_bank : assert property (
-        @(posedge clk) disable iff (rst)
+        @(posedge clk) disable iff (rst !== 1'b0)
         !(disp_valid[i] && disp_valid[j] && disp_lqid[LQID_W*i +: 2] == disp_lqid[LQID_W*j +: 2])
       );
     end

@@ -209,12 +209,12 @@ module rfp_entries
   for (genvar k = 0; k < NPROBE; k++) begin : g_check_lane
     // a fill may find its entry FREE when it answers a probe sent before a core reset
     a_fill_state : assert property (
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst !== 1'b0)
       f1_valid[k] |-> (int'(f1_tag[TAG_W*k +: TAG_W]) < ENTRIES) && !1'((st_wait | st_filled) >> f1_tag[TAG_W*k +: TAG_W])
     );
 
     a_probe_state : assert property (
-      @(posedge clk) disable iff (rst)
+      @(posedge clk) disable iff (rst !== 1'b0)
       probe_issue[k] |-> 1'(st_wait >> probe_issue_tag[TAG_W*k +: TAG_W])
     );
   end
@@ -222,7 +222,7 @@ module rfp_entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_check_unique
     for (genvar j = i + 1; j < ENTRIES; j++) begin : g_other
       a_lqid_unique : assert property (
-        @(posedge clk) disable iff (rst)
+        @(posedge clk) disable iff (rst !== 1'b0)
         !(ent_live[i] && ent_live[j] && ent_lqid[LQID_W*i +: LQID_W] == ent_lqid[LQID_W*j +: LQID_W])
       );
     end

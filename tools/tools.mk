@@ -15,3 +15,10 @@ SIMULATE = tools/simulate.sh
 # equivalence
 EQUIV = eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# every program above must be installed
+.PHONY: check-tools
+check-tools:
+	@for command in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$command >/dev/null || { echo "check-tools: $$command is not installed" >&2; exit 1; }; \
+	done

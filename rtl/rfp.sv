@@ -1,7 +1,7 @@
 module rfp
   import rfp_pkg::*;
 #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         clk_reg,
@@ -153,6 +153,7 @@ module rfp
   logic [ENTRIES*LQID_W-1:0] ent_lqid;
   logic [ENTRIES*ADDR_W-1:0] ent_addr;
   logic [ENTRIES-1:0]        inv_kill;
+  logic                      i1_all;
 
   // probe issue, in S1
   logic [1:0]  probe_issue;
@@ -301,6 +302,7 @@ module rfp
     .ent_lqid        (ent_lqid),
     .ent_addr        (ent_addr),
     .inv_kill        (inv_kill),
+    .i1_all          (i1_all),
     .ev_alloc        (ev_alloc),
     .ev_drop         (ev_drop),
     .ev_inval        (ev_inval)
@@ -364,6 +366,7 @@ module rfp
       .ent_lqid      (ent_lqid),
       .ent_addr      (ent_addr),
       .inv_kill      (inv_kill),
+      .i1_all        (i1_all),
       .f1_valid      (f1_valid),
       .f1_ok         (f1_ok),
       .f1_tag        (f1_tag),

@@ -42,6 +42,7 @@ module rfp_entries
 
   // entries killed by an invalidate in I1 (combinational)
   output logic [ENTRIES-1:0]        inv_kill,
+  output logic                      i1_all,
 
   output logic [2:0]                ev_alloc,
   output logic [2:0]                ev_drop,
@@ -66,7 +67,6 @@ module rfp_entries
   // invalidate registers
   logic [2:0]   i1_valid;
   logic [125:0] i1_line;
-  logic         i1_all;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -25,6 +25,7 @@ module rfp_match
   input  logic [ENTRIES*LQID_W-1:0] ent_lqid,
   input  logic [ENTRIES*ADDR_W-1:0] ent_addr,
   input  logic [ENTRIES-1:0]        inv_kill,
+  input  logic                      i1_all,
 
   // fill registers
   input  logic [1:0]                f1_valid,
@@ -206,7 +207,9 @@ module rfp_match
     assign arrived[k] = a2_source_f1[k] & f1_valid[k] & f1_ok[k] & (f1_tag[TAG_W*k +: TAG_W] == TAG_W'(a2_entry));
   end
 
-  assign available = (|a2_source_bank) | (|a2_source_f2) | (|arrived);
+  // A fill that reaches the pins with inv_all may already carry the word of the new translation, which a load
+  // ordered before the change must not see, so the F1 word is not forwarded then.
+  assign available = (|a2_source_bank) | (|a2_source_f2) | ((|arrived) & ~i1_all);
   assign a2_hit    = a2_valid & a2_matched & (a2_word == predicted) & ~a2_crossing & ~a2_killed & available;
 
   // data select

@@ -54,7 +54,10 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize
+# inner stages guide the equivalence checker and leave the netlist as it is
+set stages [file join $build synth_stages]
+file delete -force $stages
+synthesize -stages $stages
 
 write_netlist [file join $build 1_synth.v]
 

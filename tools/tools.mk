@@ -15,6 +15,7 @@ SIMULATE = tools/simulate.sh
 # equivalence
 EQUIV = eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_CHECK = tclsh tools/equiv.tcl
 
 # every program above must be installed
 .PHONY: check-tools

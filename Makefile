@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 DESIGN = rfp
 THREADS ?= 8
-ENTRIES ?= 24
+ENTRIES ?= 32
 BUILD_ROOT ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -36,7 +36,7 @@ RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image check check-vt check-floorplan check-floorplan-bad check-pin-order scan-sim scan-sim-bad xprop-sim model ci signoff clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image check check-vt check-floorplan check-floorplan-bad check-pin-order scan-sim scan-sim-bad xprop-sim equiv equiv-bad model ci signoff clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -163,6 +163,22 @@ scan-sim-bad: $(SCAN_NETLIST)
 xprop-sim:
 	$(SIM_ENV) scripts/xprop_sim.sh $(SIM_DIR)/xprop ENTRIES=$(ENTRIES) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 
+# equivalence of the last netlist with the RTL, the placed one until the finish stage writes its own
+EQUIV_STAGE ?= 3_3_place
+EQUIV_NETLIST = $(B)/$(EQUIV_STAGE).v
+EQUIV_WALL ?= 600
+
+equiv: $(EQUIV_NETLIST)
+	EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_CHECK) $(EQUIV_NETLIST) $(B)/equiv
+
+# the same check must report a difference for a copy in which the buffer of one output bit is an inverter
+equiv-bad: $(EQUIV_NETLIST)
+	@mkdir -p $(B)/equiv_bad
+	tclsh tests/equiv/break_gate.tcl $(EQUIV_NETLIST) 'cmpl_valid[0]' $(B)/equiv_bad/netlist.v
+	status=0; EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_CHECK) $(B)/equiv_bad/netlist.v $(B)/equiv_bad || status=$$?; \
+	  test $$status -eq 1 || { echo "equiv-bad: FAIL, the changed gate was not reported as a difference" >&2; exit 1; }
+	@echo "equiv-bad: PASS, the changed gate was reported"
+
 # protocol models, outside CI
 ifeq ($(wildcard models/model.mk),)
 model:
@@ -178,10 +194,12 @@ ci:
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(B)/3_3_place.def
 	$(MAKE) check
+	$(MAKE) equiv equiv-bad
 
 # whole sign-off from a clean build
 signoff: finish check xprop-sim
 	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(B)/6_final.v
+	$(MAKE) equiv EQUIV_STAGE=6_final
 	signoff run signoff/$(DESIGN).toml
 
 clean:

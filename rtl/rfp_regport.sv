@@ -270,8 +270,10 @@ module rfp_regport
       8'h02: read_value[0] = sweep_busy;
       8'h03: read_value[7:0] = 8'(ENTRIES);
       default: begin
-        if (counter_select)
-          read_value = counter[hold_addr[3:0]];
+        for (int i = 0; i < COUNTERS; i++) begin
+          if (counter_select && hold_addr[3:0] == 4'(i))
+            read_value = counter[i];
+        end
       end
     endcase
   end

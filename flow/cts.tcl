@@ -1,0 +1,335 @@
+source flow/common.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+
+# modes
+# shift times both trees as one tester clock, so hold between them is seen and repaired with the rest
+proc read_modes {} {
+  read_sdc -mode func $::func_sdc
+  read_sdc -mode shift $::shift_sdc
+  set_mode func
+}
+read_modes
+set scenes {}
+foreach mode {func shift} {
+  foreach corner {slow fast} kit_corner {SS FF} {
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner $kit_corner]
+    lappend scenes ${mode}_$corner
+  }
+}
+set_mode func
+
+# clock wires
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# macro clock pins
+# They come off the clock net while the tree is built and are hung on the register tree afterwards, since
+# the tree builder would give the 36 pins of 25 fF a branch of their own.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      error "[$inst getName]/$pin is not on a clock port"
+    }
+    lappend macro_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# trees
+set tree_cells [tech_list cts_cells.txt]
+set max_slew 55
+set max_skew 25
+clock_tree_synthesis -buf_list $tree_cells -root_buf [lindex $tree_cells end] -no_inverters \
+  -max_slew $max_slew -max_skew $max_skew -apply_ndr half
+report_cts -out_file $report_dir/cts_tree.txt
+set ::clock_tree_built 1
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the clock port above a tree buffer, through buffers alone; empty behind a clock gate
+proc ungated_port {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+}
+
+# leaf buffers of the ungated branches, by clock port
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [[$inst findITerm Y] getNet] eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  set port [ungated_port $inst]
+  if {$registers > 0 && $port ne ""} {
+    dict lappend leaves $port $inst
+  }
+}
+
+# hang the macros
+# Each clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer, so
+# that it sits one stage below the same net as its neighbouring registers. A buffer per pin keeps the macros
+# within about 15 ps of the register arrival, where one for both pins came about 25 ps late.
+set hang_master [[ord::get_db] findMaster [lindex $tree_cells 2]]
+set hang_buffers {}
+foreach pin $macro_pins {
+  lassign $pin iterm port
+  lassign [center [$iterm getBBox]] pin_x pin_y
+  set best NULL
+  set best_distance 1e30
+  foreach leaf [dict get $leaves $port] {
+    lassign [center [$leaf getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set name clk_macro_[llength $hang_buffers]
+  set buffer [odb::dbInst_create $block $hang_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x - round(4.0 * $dbu) - [$hang_master getWidth]}] [expr {$pin_y - round(0.135 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  lappend hang_buffers $name
+}
+set_dont_touch [get_cells $hang_buffers]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# clk_reg root delay
+# In shift both trees take one tester clock, so the small clk_reg tree is delayed at its root by a chain of
+# tree buffers until its mean arrival meets that of clk. Cells of the same kind as the tree keep the two
+# matched at the fast corner as well.
+set register_port_net [[$block findBTerm clk_reg] getNet]
+lassign [center [[lindex [$register_port_net getBTerms] 0] getBBox]] port_x port_y
+set delay_master [lindex $tree_cells 0]
+set target [mean_clock_arrival clk func_slow]
+set start [mean_clock_arrival clk_reg func_slow]
+set chain {}
+while {[llength $chain] < 40} {
+  set reached [mean_clock_arrival clk_reg func_slow]
+  set step [expr {[llength $chain] > 0 ? ($reached - $start) / [llength $chain] : 0}]
+  if {$reached + $step / 2 >= $target} {
+    break
+  }
+  lappend chain [insert_buffer -buffer_cell $delay_master -net [$register_port_net getName] \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu - 2.0}]] \
+    -buffer_name clk_reg_delay -net_name clk_reg_delay]
+  estimate_parasitics -placement
+}
+if {[llength $chain] > 0} {
+  set_dont_touch $chain
+}
+global_connect
+detailed_placement
+
+# constraints with the tree
+# the port budgets now count from the mean arrival at the registers
+read_modes
+estimate_parasitics -placement
+
+proc write_summary {file title} {
+  set handle [open $file a]
+  puts $handle $title
+  foreach scene $::scenes {
+    puts $handle [format "  %-10s  setup %7.1f ps  tns %9.1f ps  hold %7.1f ps  tns %9.1f ps" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  close $handle
+}
+file delete $report_dir/cts_timing.txt
+write_summary $report_dir/cts_timing.txt "after the tree"
+
+# repair
+# setup keeps a margin for the drift to routed timing; hold cells are free only around hold repair
+set setup_margin 10
+set hold_margin 5
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [tech_list hold_cells.txt]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+write_summary $report_dir/cts_timing.txt "after repair"
+
+# clock report
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc is_register {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# registers on port paths: ahead of each output and behind each input, through logic of a few levels
+proc port_registers {} {
+  set found {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set front [list $net]
+    for {set level 0} {$level < 4 && [llength $front] > 0} {incr level} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$port getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+            if {[is_register $inst]} {
+              dict set found [$inst getName] 1
+            } elseif {![[$inst getMaster] isBlock]} {
+              foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend next [$output getNet]
+                }
+              }
+            }
+          } elseif {[$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+            if {[is_register $inst]} {
+              dict set found [$inst getName] 1
+            } elseif {![[$inst getMaster] isBlock]} {
+              foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                  lappend next [$input getNet]
+                }
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict keys $found]
+}
+
+set handle [open $report_dir/cts_clock.txt w]
+puts $handle "clk_reg root delay: [llength $chain] x $delay_master"
+set ports [port_registers]
+foreach scene {func_slow func_fast} {
+  foreach clock {clk clk_reg} {
+    set mean [mean_clock_arrival $clock $scene]
+    set worst 0.0
+    set worst_name ""
+    set count 0
+    foreach name $ports {
+      set arrival [clock_arrival [get_pins $name/CLK] $clock $scene]
+      if {$arrival eq ""} {
+        continue
+      }
+      incr count
+      if {abs($arrival - $mean) > abs($worst)} {
+        set worst [expr {$arrival - $mean}]
+        set worst_name $name
+      }
+    }
+    puts $handle [format "%s %-7s mean register arrival %6.1f ps, %4d port registers, farthest %+6.1f ps (%s)" \
+      $scene $clock $mean $count $worst $worst_name]
+  }
+  set offsets {}
+  foreach name $hang_buffers {
+    set load [get_pins -of_objects [get_nets ${name}_net] -filter "direction == input"]
+    lappend offsets [expr {[clock_arrival $load clk $scene] - [mean_clock_arrival clk $scene]}]
+  }
+  puts $handle [format "%s macro clock pins against the clk mean: %+.1f to %+.1f ps" $scene \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# clock pin slew at the slow corner
+set worst_slew 0.0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst_slew [expr {max($worst_slew, $slew)}]
+    }
+  }
+}
+puts $handle [format "largest slew at a clock pin, slow corner: %.1f ps" $worst_slew]
+close $handle
+report_clock_latency -scenes func_slow >> $report_dir/cts_clock.txt
+report_clock_latency -scenes func_fast >> $report_dir/cts_clock.txt
+report_clock_skew -scenes func_slow >> $report_dir/cts_clock.txt
+report_clock_skew -hold -scenes func_fast >> $report_dir/cts_clock.txt
+
+# hold buffers at macro inputs
+set hold_buffers {}
+set macro_inputs 0
+set worst_hold 1e30
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    incr macro_inputs
+    set worst_hold [expr {min($worst_hold, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min])}]
+    set driver [driver_of [$iterm getNet]]
+    while {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      dict set hold_buffers [[$driver getInst] getName] 1
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+  }
+}
+set all_hold 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr all_hold
+  }
+}
+set handle [open $report_dir/cts_hold.txt w]
+puts $handle "hold buffers: $all_hold, of which [dict size $hold_buffers] on the paths into $macro_inputs macro inputs"
+puts $handle [format "worst hold slack at a macro input: %.1f ps" $worst_hold]
+close $handle
+
+write_db $level_dir/4_cts.odb

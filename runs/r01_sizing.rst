@@ -27,5 +27,4 @@ About 550 cells scale with each entry, so no value in the accepted range reaches
 with the macros (about 12,150 um\ :sup:`2` of standard cells). The placed design of run 2 holds 20,873 inverters,
 many of them because the scan flops have only an inverted output, and 1,153 tie cells.
 
-The throughput and hit rate at 24 entries are measured by the testbench's workload run; they are recorded with
-the bench results, not here.
+Run 3 later raised ``ENTRIES`` to 32, because 24 entries drop predictions of the workload's steady loops.

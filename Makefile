@@ -190,10 +190,10 @@ endif
 
 # continuous integration
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(B)/3_3_place.def
-	$(MAKE) check
+	$(MAKE) check scan-sim scan-sim-bad
 	$(MAKE) equiv equiv-bad
 
 # whole sign-off from a clean build

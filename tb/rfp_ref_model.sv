@@ -578,6 +578,13 @@ package rfp_ref_pkg;
       return 0;
     endfunction
 
+    function bit invalidated_all_at(longint cycle);
+      foreach (invalidate_all_log[i])
+        if (invalidate_all_log[i] == cycle)
+          return 1;
+      return 0;
+    endfunction
+
     // a hit needs a probe of its word whose fill came with data by A0 + 1 and no invalidate of the line since
     function bit hit_has_source(longint agu_cycle, longint unsigned addr, output string why);
       bit word_seen;
@@ -599,6 +606,10 @@ package rfp_ref_pkg;
         end
         if (tags[t].fill_cycle > agu_cycle + 1) begin
           why = $sformatf("tag %0d was filled in cycle %0d, after AGU cycle + 1", t, tags[t].fill_cycle);
+          continue;
+        end
+        if (tags[t].fill_cycle == agu_cycle + 1 && invalidated_all_at(tags[t].fill_cycle)) begin
+          why = $sformatf("tag %0d was filled in cycle %0d, with inv_all in the same cycle", t, tags[t].fill_cycle);
           continue;
         end
         if (invalidated_between(tags[t].fill_line, tags[t].fill_cycle, agu_cycle)) begin

@@ -174,6 +174,7 @@ module rfp_tb;
   bit core_rst_active;
   longint first_judged_cycle;
   bit random_start;
+  bit rtl_checks_on;
   bit verbose;
   bit stale_fills;
 
@@ -222,6 +223,10 @@ module rfp_tb;
 
   // setup and test selection
   initial begin
+    // The RTL assertions see unknown or random state until the first core reset has acted, so they are off until
+    // then. Later resets need nothing, because the RTL disables them while rst is high.
+    $assertoff(0, dut);
+    rtl_checks_on = 0;
     period_ns = 0.909;
     reg_period_ns = 5.0;
     test_name = "random";
@@ -351,8 +356,13 @@ module rfp_tb;
       scoreboard.core_reset_start(cycle);
       cache.clear();
     end
-    if (cycle == core_reset_start + RESET_SYNC_EDGES)
+    if (cycle == core_reset_start + RESET_SYNC_EDGES) begin
       core_rst_active = 1;
+      if (!rtl_checks_on) begin
+        $asserton(0, dut);
+        rtl_checks_on = 1;
+      end
+    end
     if (cycle == core_reset_start + core_reset_length) begin
       rst_n = 1'b1;
       core_accept = cycle + RESET_SYNC_EDGES;
@@ -1546,11 +1556,36 @@ module rfp_tb;
         case (kind)
           0: plan_snoop(z, (off + 2) % 3, addr);
           1: plan_store(z, (off + 2) % 3, addr ^ (ALIAS_PAGE_BIT << 12), random.next(), 64'hFF, 3);
-          default: invalidate_all_plan[z] = 1;
+          default: plan_remap(z);
         endcase
         plan_agu(y, 1, id, addr, 2'd3, 1'b0, off <= 0 ? EXPECT_REPLAY : EXPECT_HIT, CLASS_OTHER);
         wait_until(y + 8);
         unhold(addr);
+      end
+    end
+
+    // inv_all with a remap against the fill bypass, on each load pipe
+    for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
+      for (int fill_offset = 0; fill_offset <= 1; fill_offset++) begin
+        for (int all_offset = 0; all_offset <= 2; all_offset++) begin
+          addr = base + 8 * iteration;
+          iteration++;
+          dispatch_and_probe(pc, addr, id, 0, found, tag, s);
+          if (!found)
+            continue;
+          y = s + 6;
+          x = y + fill_offset;
+          z = y + all_offset;
+          release_fill(tag, x, 0);
+          plan_remap(z);
+          // A fill one cycle after the AGU address that meets inv_all carries the new translation's word, so the
+          // load must replay although its fill is in time.
+          plan_agu(y, pipe, id, addr, 2'd3, 1'b0,
+                   (all_offset == 0 || (fill_offset == 1 && all_offset == 1)) ? EXPECT_REPLAY : EXPECT_HIT,
+                   CLASS_OTHER);
+          wait_until(y + 8);
+          unhold(addr);
+        end
       end
     end
 
@@ -1699,8 +1734,8 @@ module rfp_tb;
     drain();
     $display("collisions: %0d outcomes expected to hit, %0d to replay", scoreboard.expected_hits,
              scoreboard.expected_replays);
-    require(scoreboard.expected_hits == 12 && scoreboard.expected_replays == 65,
-            "not every collision case ran (12 hits and 65 replays planned)");
+    require(scoreboard.expected_hits == 21 && scoreboard.expected_replays == 74,
+            "not every collision case ran (21 hits and 74 replays planned)");
     check_counters("collisions");
     give_back_id(id, cycle + 1);
     reg_write_value(REG_CTRL, CTRL_RESET);

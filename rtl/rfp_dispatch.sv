@@ -401,11 +401,12 @@ module rfp_dispatch
   assign ev_lookup = 3'(d4_valid[0]) + 3'(d4_valid[1]) + 3'(d4_valid[2]) + 3'(d4_valid[3]);
 
   // interface rule
+  // checked on the dispatch registers, which hold no lane that arrived while the reset was still high
   for (genvar i = 0; i < NDISP; i++) begin : g_check_bank
     for (genvar j = i + 1; j < NDISP; j++) begin : g_other
       a_lqid_bank : assert property (
         @(posedge clk) disable iff (rst !== 1'b0)
-        !(disp_valid[i] && disp_valid[j] && disp_lqid[LQID_W*i +: 2] == disp_lqid[LQID_W*j +: 2])
+        !(d1_valid[i] && d1_valid[j] && d1_lqid[i][1:0] == d1_lqid[j][1:0])
       );
     end
   end

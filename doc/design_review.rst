@@ -5,10 +5,11 @@ Design review
 The design review of the plan worked concrete cases through the implementation
 plan, with the requirements as its only reference, and each finding below was
 fixed in the plan without easing a requirement. R14 to R16 come from a second
-review of the corrected plan. The fixes of R1 to R5, R10 to R12, R15 and R16
-are built in the RTL, and R14 is stated in the interface rules. Of the tests
-and runs named below, only the protocol models have been run (*Protocol
-models*, Results).
+review of the corrected plan, and R17 was found in the RTL by the testbench's
+random run with seed 2. The fixes of R1 to R5, R10 to R12 and R15 to R17 are
+built in the RTL, and R14 and R17 are stated in the interface rules. Of the
+tests and runs named below, only the protocol models (*Protocol models*,
+Results) and the random run with seed 2 have been run.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,19 @@ models*, Results).
        and zero- or sign-extends it from the load size. A load that crosses
        its word replays. Built in ``rfp_match``.
      - Random run over every size, offset and sign. Not yet run.
+   * - R17
+     - serious
+     - A load's AGU address is at the pins in cycle y, and its entry's fill
+       and an ``inv_all`` for a translation change both reach the pins in
+       cycle y+1. The cache read the probe under the new translation, so the
+       fill carries the new translation's word, and the load, which is
+       ordered before the change, completes with it from the F1 register.
+     - The match pipes take no F1 word while ``inv_all`` is in I1, and the
+       load replays. A fill that reaches the pins in the cycle of ``inv_all``
+       or later may carry the new translation's word, which is a rule for the
+       neighbor in the interface document. Lane invalidates are unchanged,
+       because the cache's ``fill_ok`` rule keeps a store's data out of the
+       fill. Built in ``rfp_entries``, which gives its I1 ``inv_all``
+       register to the match pipes, and ``rfp_match``.
+     - Random run with seed 2: wrong data before the fix, passes after it.
+       Directed case in the collision run: not yet run.

@@ -97,13 +97,14 @@ replay through the cache, and ``cmpl_data`` is 0.
 A load hits when the live entry of its LQ ID has the same word address
 (``addr[47:3]``), the load does not cross its 8-byte word, the entry was not
 killed by an invalidate that reached the pins in cycle y or earlier, and the
-fill of the entry with ``fill_ok`` set reached the pins in cycle y+1 or
-earlier. A load whose bytes cross its 8-byte word (``agu_addr[2:0]`` plus the
-size exceeds 8) always replays. An AGU address whose LQ ID has no live entry
-one cycle after it was at the pins completes without a hit. Every AGU address
-frees the entry that it matched, whatever the outcome, so a repeated AGU
-address of a load finds no entry when it reaches the pins two or more cycles
-after the one that matched. One cycle after, it matches the same entry.
+fill of the entry with ``fill_ok`` set reached the pins in cycle y or earlier,
+or in cycle y+1 without ``inv_all``. A load whose bytes cross its 8-byte word
+(``agu_addr[2:0]`` plus the size exceeds 8) always replays. An AGU address
+whose LQ ID has no live entry one cycle after it was at the pins completes
+without a hit. Every AGU address frees the entry that it matched, whatever
+the outcome, so a repeated AGU address of a load finds no entry when it
+reaches the pins two or more cycles after the one that matched. One cycle
+after, it matches the same entry.
 
 Probe and fill
 --------------
@@ -159,7 +160,9 @@ and the outcome is undefined.
 #. Invalidates and fills carry physical lines, and snoops are sent as
    invalidates.
 #. ``inv_all`` is asserted when a translation changes, no later than the first
-   AGU address that uses the new translation.
+   AGU address that uses the new translation. A fill that reaches the pins in
+   the cycle of that ``inv_all`` or later may carry the word of the new
+   translation, and an earlier fill carries the word of the old one.
 #. Every completion is accepted. A completion without a hit is replayed
    through the cache.
 #. The fills of probes sent before a core reset reach the pins within 128
@@ -204,28 +207,35 @@ x - y       Outcome     Path
 -1          replay      as above
 0           replay      the kill in I1 meets A1, and the registered kill bit stops the hit
 +1          unaffected  the kill in I1 meets A2, the load completes as if there were no invalidate,
-                        and the entry is freed
+                        and the entry is freed (with ``inv_all``, only if the fill reached the pins
+                        in cycle y or earlier)
++1          replay      ``inv_all`` with the fill at y+1, because A2 takes no F1 word while
+                        ``inv_all`` is in I1
 +2 or more  unaffected  the entry was already freed by the load
 ==========  ==========  ============================================================================
 
-A load that completes with a hit before the invalidate is ordered before the
-store that sent it. An older store whose address is generated after the load
-is caught by the load queue's own ordering check, as for a load served by the
-cache.
+With ``inv_all`` at +1, a fill at y+1 may carry the word of the new
+translation (rule 9), which the load, ordered before the change, must not
+see. A lane invalidate at +1 needs no replay, because rules 6 and 7 keep the
+store's data out of the fill. A load that completes with a hit before the
+invalidate is ordered before the store that sent it. An older store whose
+address is generated after the load is caught by the load queue's own
+ordering check, as for a load served by the cache.
 
 Invalidate against fill
 -----------------------
 
-Here x is the invalidate and f the fill of the same entry, with no AGU address
-involved. Whether the invalidate matches depends on the entry's state in I1,
-the cycle x+1.
+Here x is the invalidate and f the fill of the same entry. Whether the
+invalidate matches depends on the entry's state in I1, the cycle x+1.
 
 ==========  ===========================  ===========================================================
 x - f       Compared with                Result
 ==========  ===========================  ===========================================================
 -1 or less  line bits in the page        PROBED becomes DEAD, and the fill frees it
 0           line bits in the page        the kill and the fill meet in one edge, and the entry is
-                                         freed
+                                         freed. A load whose AGU address was at the pins in cycle
+                                         f-1 and takes the F1 word replays after ``inv_all`` and
+                                         hits after a lane invalidate
 +1 or more  physical line from the fill  a match frees the FILLED entry
 ==========  ===========================  ===========================================================
 

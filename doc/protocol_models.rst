@@ -104,6 +104,10 @@ The pipeline model leaves out the following, to stay within the time limit:
 * Word addresses within a line, loads that cross their 8-byte word, and the shift and extension of the data are
   left out.
 
+The pipeline model predates R17 of the design review (*Design review*). Its A2 still takes the F1 word while
+``inv_all`` is in I1, so its offset check expects a hit where the RTL replays. The translation does not change in
+this model and the message model has no pipeline, so neither model covers R17.
+
 Results
 -------
 

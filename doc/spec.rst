@@ -8,8 +8,8 @@ free, and holds it in a prefetch buffer. When the load's real address arrives
 from its AGU and equals the prediction, the unit completes the load from the
 buffer and the value goes straight to register-file writeback. Otherwise the
 load replays through the data cache. One unit serves each performance core. It
-is one flat block, ``rfp``, on ASAP7 at 1.1 GHz (909 ps), with about 80,000
-placed standard cells and 18 register-file macros.
+is one flat block, ``rfp``, on ASAP7 at 1.1 GHz (909 ps), with 18
+register-file macros.
 
 The ports, the register map and the outcome of every meeting of requests are
 given in the interface document (*rfp interface*).
@@ -48,9 +48,15 @@ entry number is the probe and fill tag. The buffer bank of an entry is
 ``entry[0]`` (bank 0 holds the even entries) and its buffer row is
 ``entry[6:1]``. The entry group of an entry is its number modulo 4.
 
-``ENTRIES`` is the sizing parameter of the block. It is 64 as planned and may
-be set from 24 to 96, always a multiple of 4. The first synthesis sets it to
-the value that comes nearest 80,000 placed cells.
+``ENTRIES`` is the sizing parameter of the block. It may be set from 24 to
+96, always a multiple of 4, and is 32. In a steady loop an entry lives about
+14 cycles from its allocation to the A2 stage of its load. The loop's two
+allocations of a cycle go to two entry groups and those of the next cycle to
+the other two, so each group allocates every second cycle and needs 7
+entries. In the testbench's workload run, 24 and 28 entries dropped 25% and
+17% of one steady loop's predictions for want of a FREE entry in its group,
+and 32 is the smallest size at which the loop loses none. Synthesis gives
+about 90,000 cells at 32 entries and 85,468 at 24.
 
 Units and storage
 =================
@@ -328,14 +334,19 @@ A2.
    F2       PROBED, and F1 holds its fill with          F2 word of that fill lane
             ``fill_ok`` set
    F1       PROBED, and F1 holds no fill for it         F1 word of lane ``entry[0]``, if F1 holds
-                                                        its fill with ``fill_ok`` set in A2
+                                                        its fill with ``fill_ok`` set in A2 and
+                                                        ``inv_all`` is not in I1
    none     WAIT, PROBED with its fill in F1 and        none
             ``fill_ok`` clear, or no match
    =======  ==========================================  ============================================
 
 The F2 source exists because the fill writes the buffer at the edge that ends
-A1, too late for a read in A1. In A2 the load hits when all of the following
-hold:
+A1, too late for a read in A1. The F1 word is not taken while ``inv_all`` is
+in I1, because that fill reached the pins in the cycle of a translation change
+and may carry the word of the new translation, which the load, ordered before
+the change, must not see. Lane invalidates need no such rule, because the
+cache clears ``fill_ok`` while a store to the line is pending. In A2 the load
+hits when all of the following hold:
 
 - an entry matched in A1,
 - ``agu_addr[47:3]`` equals the predicted ``addr[47:3]``,
@@ -364,8 +375,8 @@ each valid lane is compared with every live entry:
 - ``inv_all`` matches every live entry.
 
 Every match is a K event at the edge ending I1. The OR of the lanes, the I1
-kill vector, also goes to the match pipes. DEAD and FREE entries are not
-compared.
+kill vector, also goes to the match pipes, and so does the I1 ``inv_all``
+register (``i1_all``). DEAD and FREE entries are not compared.
 
 Entry states
 ============
@@ -737,9 +748,7 @@ Size
 ----
 
 The size is counted as placed standard cells without fill, tap or decap
-cells. At 80,000 cells, about 12,000 of them flops, the cells take about
-10,200 um\ :sup:`2`, an average of 0.128 um\ :sup:`2` or 8.7 sites of
-0.054 x 0.27 um. The macros take 4,775 um\ :sup:`2`:
+cells. The macros take 4,775 um\ :sup:`2`:
 
 ======================  =====  ===========  ===================
 Macro                   Count  Size (um)    Area (um\ :sup:`2`)
@@ -748,11 +757,13 @@ Macro                   Count  Size (um)    Area (um\ :sup:`2`)
 ``fakeregfile_64x64``   6      8.36 x 28.0  1,404.5
 ======================  =====  ===========  ===================
 
-At the starting utilization of 62%, counted with cells and macros over the
-core, the core needs (10,200 + 4,775) / 0.62 = 24,150 um\ :sup:`2`. A 2:1
-outline of that area is 109.9 x 219.8 um, so the core is 110 x 220 um
-(24,200 um\ :sup:`2`, 61.9% utilization). It holds 814 rows of 0.27 um with
-2,037 sites each. The macros cover 19.7% of it.
+The outline is derived from the synthesized netlist. The core area is the
+standard-cell area, with every flop counted at the size of its scan flop,
+plus the macro area, divided by the starting utilization of 62%. The die is
+twice as tall as wide, and the core is inset by 1.08 um (four rows) on every
+side, so the die width w solves (w - 2.16)(2w - 2.16) = core area. The core
+is then rounded to whole sites of 0.054 um and rows of 0.27 um. The run
+records (*Runs*) give the die, the core and the utilization of each run.
 
 Regions
 -------
@@ -775,28 +786,16 @@ north edge        register port, clocks, resets and scan pins, with the register
                   north-east corner
 ================  ==================================================================================
 
-Region heights follow from each unit's cell estimate at 62% over a 55 um
-half width. At 64 entries the estimate is 87,000 cells:
-
-===========  ======  ==========================  ===========
-Region       Cells   Area at 62% (um\ :sup:`2`)  Height (um)
-===========  ======  ==========================  ===========
-west, north  17,000  3,500                       64
-west, south  41,000  10,700 (with macros)        195
-east         29,000  11,400 (with macros)        207
-total        87,000  25,600
-===========  ======  ==========================  ===========
-
-The west half leaves 156 um below the dispatch region for 195 um of content,
-so the entry array reaches into the south end of the east half. The total is
-6% over the core, and ``ENTRIES`` is set from the first synthesis to bring the
-count to 80,000, mostly out of the entry array. The estimate does not include
-the physical line of each entry (42 flops an entry, 2,688 at 64 entries).
+The regions have no fences. The macros and pins anchor them, and placement
+fills each with the logic of its units, which may carry the entry array into
+the south end of the east half. The run records give the utilization of each
+region.
 
 The twelve predictor macros stack to 403 um, so they need at least two
-columns. Three columns of four, for example, take 25 um of the east half's
-55 um width and leave about 17 um of logic between macros in a column, which
-keeps the SRAM power spread for the grid.
+columns. They stand in three columns of four, 25 um of the east half's width,
+with the east column and the north and south rows flush with the core. For a
+core height H the logic between the macros of a column is (H - 134.4 um) / 3
+high, which keeps the SRAM power spread for the grid.
 
 Macros
 ------
@@ -820,11 +819,13 @@ probe 116, free slots 3, fill 230 and completion 219. From north to south
 they are in the order dispatch, invalidate, probe and free slots, fill, then
 AGU and completion of load pipe 0, 1 and 2, and within each bus in the
 neighbor's pin order, which the pin-order table of the hand-off records. They
-use M4 (0.048 um pitch) and M6 (0.064 um pitch). At 220 um the pins average
-0.2 um apart, and split over the two layers each layer has a pin every
-0.4 um, that is every 8th M4 track and every 6th M6 track. The north edge
-carries the 75 register-port pins and the 37 clock, reset and scan pins.
-Port registers are placed within a few microns of their pins.
+use M4 (0.048 um pitch) and M6 (0.064 um pitch) in turn, 0.18 um apart from
+2 um below the north-west corner, with 0.72 um between buses. Each layer then
+has a pin every 0.36 um (7.5 M4 or 5.6 M6 tracks), and each pin is moved to
+the nearest track of its layer. The last pin lies 202.9 um down the edge, so
+the die must be at least 203.9 um tall. The north edge carries the 75
+register-port pins and the 37 clock, reset and scan pins. Port registers are
+placed within a few microns of their pins.
 
 Power
 -----
@@ -837,11 +838,10 @@ pitch with VDD and VSS offset by half a pitch, and it has a feed point on
 every M9 strap under each pad. The static drop is at most 3% of 0.63 V (18.9 mV) on each rail.
 
 The SRAM power for analysis is 2.0 mW for each 128x64 and 1.2 mW for each
-64x64, 31.2 mW in all (1.29 W/mm\ :sup:`2` over the core). The kit's macro
-Liberty also charges 1.345 pJ on every edge of both clock pins, about 6 mW an
-instance at 909 ps, so the flow and sign-off read a copy made at build time
-with the internal power removed, the leakage set to zero and the timing
-unchanged.
+64x64, 31.2 mW in all. The kit's macro Liberty also charges 1.345 pJ on every
+edge of both clock pins, about 6 mW an instance at 909 ps, so the flow and
+sign-off read a copy made at build time with the internal power removed, the
+leakage set to zero and the timing unchanged.
 
 Clocking and timing
 ===================
@@ -956,7 +956,7 @@ Scan
 ----
 
 Every flop is a scan flop, in 16 chains balanced to within one flop and
-stitched by placement after global placement, about 750 flops a chain at
-12,000 flops. The ``clk_reg`` flops join one chain behind a lock-up latch,
-the only place where a chain crosses domains. No chain ends on the first
-stage of a synchronizer. ``scan_out`` is held low outside ``shift``.
+stitched by placement after global placement. The ``clk_reg`` flops join one
+chain behind a lock-up latch, the only place where a chain crosses domains. No
+chain ends on the first stage of a synchronizer. ``scan_out`` is held low
+outside ``shift``.

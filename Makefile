@@ -36,7 +36,7 @@ RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image check check-vt check-floorplan check-floorplan-bad check-pin-order scan-sim scan-sim-bad xprop-sim equiv equiv-bad model ci signoff clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image picture check check-vt check-floorplan check-floorplan-bad check-pin-order scan-sim scan-sim-bad xprop-sim equiv equiv-bad model ci signoff clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -116,6 +116,11 @@ finish: $(STAMPS)/gds.ok
 # placement picture
 image: $(STAMPS)/place_detail.ok
 	STAGE=image QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+
+# small picture for runs/: the layout viewer at 0.2 um a pixel, then half size in 16 colours
+picture: $(STAMPS)/place_detail.ok
+	STAGE=image QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	convert $(B)/reports/picture_full.png -resize 50% -colors 16 $(B)/reports/picture.png
 
 # own checks on the placed design
 check: check-vt check-floorplan check-floorplan-bad check-pin-order

@@ -23,6 +23,9 @@ longer forward the F1 word while ``inv_all`` is in I1 (commit daa0ca9).
 
 The flow then ran through placement at 32 entries (``make place check image``, 4 threads, commit daa0ca9).
 
+.. image:: r03_place.png
+   :width: 240
+
 ==============================  ===========================================
 Figure                          Value
 ==============================  ===========================================

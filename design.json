@@ -61,7 +61,10 @@
       "+test=resets",
       "+test=reset_transfer",
       "+test=registers",
-      "+test=sizes"
+      "+test=sizes",
+      "+test=strides",
+      "+test=context",
+      "+test=entries"
     ]
   },
   "spec": "doc/spec.rst",

@@ -108,6 +108,11 @@ module rfp_tb;
   localparam int FREE_ALL = 0;
   localparam int FREE_RANDOM = 1;
   localparam int FREE_NONE = 2;
+  localparam int FREE_PATTERN = 3;
+
+  // sparse free slots with uneven gaps, one or two at a time
+  localparam bit [2:0] FREE_SPARSE [13] = '{3'b000, 3'b001, 3'b000, 3'b000, 3'b100, 3'b000, 3'b010, 3'b011, 3'b000,
+                                            3'b000, 3'b000, 3'b101, 3'b000};
 
   typedef struct {
     longint unsigned pc;
@@ -130,6 +135,7 @@ module rfp_tb;
   string test_name;
   int seed;
   rfp_random random;
+  rfp_random idle_random;
   rfp_memory memory;
   rfp_cache cache;
   rfp_scoreboard scoreboard;
@@ -191,6 +197,16 @@ module rfp_tb;
   longint reg_ack_cycle;
   event reg_request_raised;
 
+  // probes at the pins, kept for directed checks
+  typedef struct {
+    longint cycle;
+    int lane;
+    bit [6:0] tag;
+    longint unsigned addr;
+  } probe_seen_t;
+  bit probe_log_on;
+  probe_seen_t probe_log [$];
+
   // rate window
   bit window_on;
   longint window_cycles;
@@ -236,6 +252,8 @@ module rfp_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     verbose = $test$plusargs("verbose");
     random = new(longint'(seed) * 1000003 + longint'(test_name.len()));
+    idle_random = new(longint'(seed) * 7919 + 17);
+    probe_log_on = 0;
     reg_phase_ns = 0.3 + 0.001 * real'(random.below(4000));
     memory = new();
     cache = new(memory, random);
@@ -338,6 +356,8 @@ module rfp_tb;
         $display("cycle %0d: probe lane %0d tag %0d addr %h", cycle, lane, new_tag[lane], new_addr[lane]);
       if (!core_reset_window && new_probe[lane])
         cache.on_probe(cycle, lane, new_tag[lane], new_addr[lane]);
+      if (probe_log_on && new_probe[lane])
+        probe_log.push_back('{cycle, lane, new_tag[lane], new_addr[lane]});
     end
     core_reset_control();
     return_ids();
@@ -522,6 +542,7 @@ module rfp_tb;
     case (free_mode)
       FREE_ALL: slots = 3'b111;
       FREE_NONE: slots = 3'b000;
+      FREE_PATTERN: slots = FREE_SPARSE[cycle % 13];
       default: begin
         for (int s = 0; s < 3; s++)
           slots[s] = random.chance(free_percent);
@@ -904,8 +925,24 @@ module rfp_tb;
       end
     end
     reg_ack_last = reg_ack;
+
+    // the fields need to be stable only while reg_req is high
+    if (reg_req === 1'b0) begin
+      reg_write = idle_random.chance(50);
+      reg_addr = 8'(idle_random.next());
+      reg_wdata = 32'(idle_random.next());
+    end
     -> reg_cycle_done;
   end
+
+  // The requester changes every field in the cycle in which it lowers reg_req, so that a field loaded again after
+  // the request shows.
+  task automatic drop_request();
+    reg_req = 1'b0;
+    reg_write = ~reg_write;
+    reg_addr = ~reg_addr;
+    reg_wdata = ~reg_wdata;
+  endtask
 
   // start a register-port reset in the next clk_reg cycle
   task automatic reg_reset(int length);
@@ -949,7 +986,7 @@ module rfp_tb;
       if (core_reset_window || reg_reset_pending())
         quiet = 0;
       if (reg_in_reset() && !reg_master_holds) begin
-        reg_req = 1'b0;
+        drop_request();
         return;
       end
       if (reg_ack === 1'b1)
@@ -959,7 +996,7 @@ module rfp_tb;
       if (waited > 24) begin
         scoreboard.error(cycle, $sformatf("register %s of 0x%02h: no reg_ack within 24 clk_reg cycles",
                                           write ? "write" : "read", addr));
-        reg_req = 1'b0;
+        drop_request();
         return;
       end
     end
@@ -973,7 +1010,7 @@ module rfp_tb;
     rdata = reg_rdata;
     if ($isunknown(reg_rdata) && !write)
       scoreboard.error(cycle, $sformatf("reg_rdata of 0x%02h unknown: %h", addr, reg_rdata));
-    reg_req = 1'b0;
+    drop_request();
     raised = reg_cycle;
     waited = 0;
     forever begin
@@ -1159,6 +1196,9 @@ module rfp_tb;
       "reset_transfer": test_reset_transfer();
       "registers": test_registers();
       "sizes": test_sizes();
+      "strides": test_strides();
+      "context": test_context();
+      "entries": test_entries();
       default: begin
         $display("ERROR unknown test %s", test_name);
         failures++;
@@ -1390,6 +1430,12 @@ module rfp_tb;
       require(scoreboard.group_probes[g] > 0, $sformatf("no entry of group %0d was probed", g));
     require(loop_hit_percent >= 90.0,
             $sformatf("loops in one lane hit %0.1f%% of their loads, below 90%%", loop_hit_percent));
+
+    // Six loops in six stride banks never meet on a bank or a training queue, so after the warm-up every load hits.
+    require(scoreboard.class_stats[CLASS_LOOP].agus > 0 &&
+            scoreboard.class_stats[CLASS_LOOP].hits == scoreboard.class_stats[CLASS_LOOP].agus,
+            $sformatf("loops in one lane: %0d of %0d loads hit after the warm-up, expected all",
+                      scoreboard.class_stats[CLASS_LOOP].hits, scoreboard.class_stats[CLASS_LOOP].agus));
   endtask
 
   task automatic test_sizes();
@@ -2172,6 +2218,365 @@ module rfp_tb;
     check_counters("registers");
     train(64'h000E_0000, 64'h0000_4E00_0000, 8, 6);
     capacity_check(64'h000E_0000, 64'h000E_0F00, "registers");
+  endtask
+
+  // A PC on the row of a trained PC whose stride tag differs in one bit has no prediction of its own.
+  task automatic tag_bit_check(int bit_index);
+    longint unsigned pc;
+    longint unsigned other_pc;
+    longint unsigned base;
+    longint probes_before;
+    longint y;
+    pc = 64'h0004_0000 | (64'h1F << 12) | (64'(8 + bit_index) << 5) | (64'(bit_index) << 2);
+    other_pc = pc ^ (64'd1 << (12 + bit_index));
+    base = 64'h0000_5800_0000 + 64'(bit_index) * 64'h1_0000;
+    train(pc, base, 8, 6);
+    probes_before = scoreboard.counts.probes;
+    serial_load(pc, base + 48, 12, EXPECT_HIT, y);
+    require(scoreboard.counts.probes == probes_before + 1,
+            $sformatf("trained pc %h: %0d probes for one load, expected 1", pc,
+                      scoreboard.counts.probes - probes_before));
+    probes_before = scoreboard.counts.probes;
+    serial_load(other_pc, base + 56, 12, EXPECT_REPLAY, y);
+    require(scoreboard.counts.probes == probes_before,
+            $sformatf("pc %h, whose tag differs from that of pc %h in bit %0d, is probed", other_pc, pc, bit_index));
+  endtask
+
+  // Ten steady loops, one in each stride bank and a second row in banks 6 and 7, two loads a cycle. Each load moves
+  // through the lanes and load pipes, and each phase uses another dispatch-to-AGU distance, so the fill reaches the
+  // load by every path of the bypass.
+  task automatic test_strides();
+    longint strides [10] = '{8, -16, 24, 64, -128, 136, 248, -256, 40, -8};
+    int banks [10] = '{0, 1, 2, 3, 4, 5, 6, 7, 7, 6};
+    int distances [6] = '{12, 9, 10, 11, 13, 14};
+    bit [31:0] counts_start [11];
+    bit [31:0] counts_end [11];
+    longint planned;
+    start_up();
+    reg_write_value(REG_CTRL, 32'h3);
+    free_mode = FREE_ALL;
+    cache.min_latency = 3;
+    cache.max_latency = 3;
+    cache.fail_percent = 0;
+
+    // stride tag bits
+    for (int i = 0; i < 5; i++)
+      tag_bit_check(i);
+
+    // steady loops
+    for (int k = 0; k < 10; k++) begin
+      bit [6:0] row;
+      bit [4:0] tag;
+      row = (k < 8) ? 7'h35 : 7'h4A;
+      tag = (k < 8) ? 5'h0A : 5'h15;
+      add_loop(64'h0060_0000 | (64'(tag) << 12) | (64'(row) << 5) | (64'(banks[k]) << 2),
+               64'h0000_6000_8000 + 64'(k) * 64'h100_0000, strides[k], 12, 0, 2'd3, 1'b0, 0, CLASS_LOOP);
+    end
+    for (int i = 0; i <= 10; i++)
+      reg_read(8'(REG_LOOKUPS + i), counts_start[i]);
+    scoreboard.clear_stats();
+    planned = 0;
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int c = 0; c < (phase == 0 ? 110 : 64); c++) begin
+        for (int j = 0; j < 2; j++) begin
+          int k;
+          bit judged;
+          k = (2 * c + j) % 10;
+          judged = phase > 0 || c >= 50;
+          loops[k].distance = distances[phase];
+          loops[k].pipe = (2 * c + j) % 3;
+          if (plan_loop_load(cycle + 1, (c + 2 * j) % 4, k, judged ? EXPECT_HIT : EXPECT_ANY) != 0 && judged)
+            planned++;
+        end
+        wait_cycles(1);
+      end
+      wait_cycles(distances[phase] + 8);
+    end
+    wait_cycles(10);
+    for (int i = 0; i <= 10; i++)
+      reg_read(8'(REG_LOOKUPS + i), counts_end[i]);
+    for (int k = 0; k < loops.size(); k++)
+      if (scoreboard.loop_agus.exists(k + 1))
+        $display("loop %0d (pc %h, stride %0d): %0d loads, %0d hits", k, loops[k].pc, loops[k].stride,
+                 scoreboard.loop_agus[k + 1], scoreboard.loop_hits[k + 1]);
+    $display("strides: %0d loads judged, %0d planned; predictions %0d, drops %0d, training drops %0d",
+             scoreboard.expected_hits, planned, counts_end[2] - counts_start[2], counts_end[4] - counts_start[4], counts_end[10] - counts_start[10]);
+    require(planned > 0 && scoreboard.expected_hits == planned,
+            $sformatf("%0d of %0d judged loop loads completed", scoreboard.expected_hits, planned));
+    require(counts_end[4] == counts_start[4], $sformatf("steady loops drop %0d predictions", counts_end[4] - counts_start[4]));
+    require(counts_end[1] == counts_start[1], $sformatf("steady loops count %0d conflicts", counts_end[1] - counts_start[1]));
+    drain();
+    check_counters("strides");
+  endtask
+
+  // One pattern of eight loads repeats with a 12-bit address history. Each load's PC is chosen from the history
+  // that precedes it, so that the eight contexts take every context bank, rows and tags of all ones and all zeros.
+  // The lane and load pipe move on with each pass.
+  task automatic test_context();
+    longint unsigned addr [8];
+    longint unsigned pc [8];
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    longint planned;
+    start_up();
+    reg_write_value(REG_CTRL, 32'h5);
+    reg_write_value(REG_THRESH, 32'h0000_0202);
+    free_mode = FREE_ALL;
+    cache.min_latency = 3;
+    cache.max_latency = 3;
+    cache.fail_percent = 0;
+    for (int j = 0; j < 8; j++)
+      addr[j] = 64'h0000_5100_0040 + 64'(j) * 64'h1C8;
+    for (int j = 0; j < 8; j++) begin
+      bit [11:0] history;
+      bit [8:0] index;
+      bit [7:0] tag;
+      history = 0;
+      for (int m = 4; m >= 1; m--)
+        history = {history[8:0], 3'b000} ^ 12'(addr[(j + 8 - m) % 8] >> 3);
+      index = {(j < 4) ? 7'h7F : 7'h00, 2'(j % 4)};
+      tag = (j < 4) ? 8'hFF : 8'h00;
+      pc[j] = 64'h0040_0000 | (64'(tag ^ {history[11:9], 5'b00000}) << 11) | (64'(index ^ history[8:0]) << 2);
+    end
+
+    // The first pass fills the history. Contexts 4 to 7 are trained from it and reach confidence 2 in the fourth
+    // pass, contexts 0 to 3 in the fifth. Seventeen passes of eight loads then take every LQ ID.
+    reg_read(REG_TRAIN_DROPS, drops_before);
+    scoreboard.clear_stats();
+    planned = 0;
+    for (int pass = 0; pass < 21; pass++) begin
+      for (int j = 0; j < 8; j++) begin
+        longint y;
+        y = plan_load(cycle + 1, (j + pass) % 4, pc[j], addr[j], 2'd3, 1'b0, 12, (j + pass) % 3, CLASS_LOOP,
+                      pass >= 4 ? EXPECT_HIT : EXPECT_ANY, 0);
+        if (y == 0) begin
+          require(0, "context pattern: no load-queue ID free");
+          continue;
+        end
+        if (pass >= 4)
+          planned++;
+        wait_until(y + 1);
+      end
+    end
+    wait_cycles(12);
+    reg_read(REG_TRAIN_DROPS, drops_after);
+    $display("context: %0d loads judged, %0d planned, %0d training drops", scoreboard.expected_hits, planned,
+             drops_after - drops_before);
+    require(planned > 0 && scoreboard.expected_hits == planned,
+            $sformatf("%0d of %0d judged context loads completed", scoreboard.expected_hits, planned));
+    require(drops_after == drops_before,
+            $sformatf("one load at a time drops %0d training requests", drops_after - drops_before));
+    drain();
+    check_counters("context");
+  endtask
+
+  // invalidates whose line differs from the page-offset line bits in one bit, every bit on every lane
+  task automatic near_miss_invalidates(longint unsigned offset_line);
+    for (int b = 0; b < 6; b++) begin
+      for (int lane = 0; lane < INVALIDATE_LANES; lane++)
+        plan_invalidate(cycle + 1, lane, (random.next() & ~64'h3F) |
+                        ((offset_line ^ (64'd1 << ((b + 2 * lane) % 6))) & 64'h3F));
+      wait_cycles(1);
+    end
+  endtask
+
+  longint unsigned entry_pc [96];
+  longint unsigned entry_base [96];
+
+  // One load of each trained PC, four a cycle, fills every entry. With starve set the probes wait for sparse free
+  // slots, and each bank must probe its entries in ascending order. Every probe must carry a predicted address.
+  task automatic entry_batch(int round, bit starve, bit kill, longint unsigned offset_line);
+    bit [6:0] ids [96];
+    longint unsigned expected [96];
+    bit probed [96];
+    bit tag_seen [128];
+    bit [6:0] held_tags [$];
+    int count;
+    int waited;
+    count = entries;
+    for (int k = 0; k < count; k++) begin
+      expected[k] = (entry_base[k] + 64'(8 * round)) & ADDR_MASK;
+      probed[k] = 0;
+      cache.hold_words.push_back(expected[k]);
+    end
+    for (int t = 0; t < 128; t++)
+      tag_seen[t] = 0;
+    free_mode = starve ? FREE_NONE : FREE_ALL;
+    wait_cycles(3);
+    probe_log.delete();
+    probe_log_on = 1;
+    for (int c = 0; c < count / 4; c++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int k;
+        bit [6:0] id;
+        k = 4 * c + lane;
+        if (!take_dispatch_id(cycle + 1, 4'b0000, id)) begin
+          require(0, "entry batch: no load-queue ID free");
+          continue;
+        end
+        ids[k] = id;
+        plan_dispatch(cycle + 1, lane, entry_pc[k], id);
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(8);
+    if (!kill)
+      near_miss_invalidates(offset_line);
+    if (starve)
+      free_mode = FREE_PATTERN;
+    waited = 0;
+    while (probe_log.size() < count && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(3);
+    probe_log_on = 0;
+    free_mode = FREE_ALL;
+
+    // every entry probed once, at a predicted address
+    require(probe_log.size() == count,
+            $sformatf("entry batch %0d: %0d probes for %0d loads", round, probe_log.size(), count));
+    foreach (probe_log[i]) begin
+      int match;
+      match = -1;
+      for (int k = 0; k < count; k++)
+        if (expected[k] == probe_log[i].addr)
+          match = k;
+      if (match < 0)
+        require(0, $sformatf("entry batch %0d: tag %0d probes %h, which no load of the batch predicts", round,
+                             probe_log[i].tag, probe_log[i].addr));
+      else if (probed[match])
+        require(0, $sformatf("entry batch %0d: %h probed twice", round, probe_log[i].addr));
+      else
+        probed[match] = 1;
+      if (tag_seen[probe_log[i].tag])
+        require(0, $sformatf("entry batch %0d: tag %0d probed twice", round, probe_log[i].tag));
+      tag_seen[probe_log[i].tag] = 1;
+    end
+    if (starve) begin
+      for (int b = 0; b < 2; b++) begin
+        int next;
+        next = b;
+        foreach (probe_log[i]) begin
+          if (probe_log[i].tag[0] != b[0])
+            continue;
+          if (int'(probe_log[i].tag) != next)
+            require(0, $sformatf("entry batch %0d: bank %0d probes tag %0d in cycle %0d, expected tag %0d", round, b,
+                                 probe_log[i].tag, probe_log[i].cycle, next));
+          next = int'(probe_log[i].tag) + 2;
+        end
+      end
+    end
+
+    // invalidate the probed entries, or miss them by one bit of the line
+    if (kill)
+      plan_invalidate(cycle + 1, round % 3, (random.next() & ~64'h3F) | (offset_line & 64'h3F));
+    else
+      near_miss_invalidates(offset_line);
+    wait_cycles(4);
+
+    // fills, then every load
+    foreach (cache.held[i])
+      held_tags.push_back(cache.held[i].tag);
+    foreach (held_tags[i])
+      release_fill(held_tags[i], cycle + 1, 0);
+    wait_cycles(count / 2 + 6);
+    for (int k = 0; k < count; k++) begin
+      plan_agu(cycle + 1 + k / 3, k % 3, ids[k], expected[k], 2'd3, 1'b0, kill ? EXPECT_REPLAY : EXPECT_HIT,
+               CLASS_OTHER);
+      give_back_id(ids[k], cycle + 2 + k / 3);
+    end
+    wait_cycles(count / 3 + 8);
+    for (int k = 0; k < count; k++)
+      unhold(expected[k]);
+  endtask
+
+  // the fill at offsets -2 to +2 from the AGU address, on every load pipe for entries of both banks
+  task automatic fill_offsets(longint unsigned pc, longint unsigned first);
+    int covered [3][2][5];
+    longint unsigned addr;
+    bit [6:0] id;
+    bit found;
+    bit [6:0] tag;
+    longint s;
+    longint x;
+    longint y;
+    addr = first;
+    if (!take_id(id)) begin
+      require(0, "fill offsets: no load-queue ID free");
+      return;
+    end
+    for (int p = 0; p < 3; p++)
+      for (int b = 0; b < 2; b++)
+        for (int o = 0; o < 5; o++)
+          covered[p][b][o] = 0;
+    for (int pipe = 0; pipe < LOAD_PIPES; pipe++) begin
+      for (int off = -2; off <= 2; off++) begin
+        for (int trial = 0; trial < 2; trial++) begin
+          dispatch_and_probe(pc, addr, id, 0, found, tag, s);
+          if (found) begin
+            y = s + 6;
+            x = y + off;
+            release_fill(tag, x, 0);
+            plan_agu(y, pipe, id, addr, 2'd3, 1'b0, off <= 1 ? EXPECT_HIT : EXPECT_REPLAY, CLASS_OTHER);
+            covered[pipe][tag[0]][off + 2]++;
+            wait_until((x > y ? x : y) + 6);
+          end
+          unhold(addr);
+          addr = addr + 8;
+        end
+      end
+    end
+    give_back_id(id, cycle + 1);
+    for (int p = 0; p < 3; p++)
+      for (int b = 0; b < 2; b++)
+        for (int o = 0; o < 5; o++)
+          if (covered[p][b][o] == 0)
+            require(0, $sformatf("fill offsets: no load on pipe %0d with a bank %0d entry and the fill at %0d", p,
+                                 b, o - 2));
+  endtask
+
+  task automatic test_entries();
+    start_up();
+    reg_write_value(REG_CTRL, 32'h3);
+    free_mode = FREE_ALL;
+    cache.min_latency = 3;
+    cache.max_latency = 3;
+    cache.fail_percent = 0;
+
+    // One PC for each entry, four stride banks a cycle. The bases sit at line 0x3F of random pages, so that the
+    // seventh and eighth loads share the page-offset line bits and the ninth starts the next page at line 0.
+    for (int k = 0; k < entries; k++) begin
+      entry_pc[k] = 64'h0010_0000 | (64'h13 << 12) | (64'(7'h40 + k / 8) << 5) | (64'(k % 8) << 2);
+      entry_base[k] = (random.next() & 64'h0000_FFFF_FFFF_F000) | 64'hFC0;
+    end
+    for (int r = 0; r < 6; r++) begin
+      for (int c = 0; c < entries / 4; c++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          int k;
+          k = 4 * c + lane;
+          void'(plan_load(cycle + 1, lane, entry_pc[k], entry_base[k] + 64'(8 * r), 2'd3, 1'b0, 8, -1, CLASS_OTHER,
+                          EXPECT_ANY, 0));
+        end
+        wait_cycles(1);
+      end
+      wait_cycles(entries / 3 + 16);
+    end
+    wait_cycles(20);
+
+    scoreboard.clear_stats();
+    entry_batch(6, 1, 0, 64'h3F);
+    entry_batch(7, 0, 1, 64'h3F);
+    entry_batch(8, 1, 0, 64'h00);
+    $display("entries: %0d loads expected to hit, %0d to replay", scoreboard.expected_hits,
+             scoreboard.expected_replays);
+    require(scoreboard.expected_hits == 2 * entries && scoreboard.expected_replays == entries,
+            $sformatf("entry batches: %0d hits and %0d replays judged, expected %0d and %0d",
+                      scoreboard.expected_hits, scoreboard.expected_replays, 2 * entries, entries));
+
+    fill_offsets(entry_pc[0], entry_base[0] + 64'h48);
+    drain();
+    check_counters("entries");
   endtask
 
 endmodule

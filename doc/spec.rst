@@ -144,7 +144,11 @@ Stride predictor
 ----------------
 
 The stride predictor has 1,024 entries in eight banks of 128 rows. A lane
-uses bank ``pc[4:2]``, row ``pc[11:5]`` and tag ``pc[16:12]``.
+uses bank ``pc[4:2]``, row ``pc[11:5]`` and a 5-bit tag that folds every PC
+bit above the row into ``pc[16:12]``::
+
+   tag = pc[16:12] ^ pc[21:17] ^ pc[26:22] ^ pc[31:27] ^ pc[36:32]
+       ^ pc[41:37] ^ pc[46:42] ^ {2'b00, pc[47], pc[1:0]}
 
 .. table:: Stride predictor entry
 
@@ -152,7 +156,7 @@ uses bank ``pc[4:2]``, row ``pc[11:5]`` and tag ``pc[16:12]``.
    Bits     Field   Meaning
    =======  ======  ==============================================
    [63:62]  conf    confidence, 0 to 3
-   [61:57]  tag     ``pc[16:12]`` of the load that trained the row
+   [61:57]  tag     tag of the load that trained the row          
    [56:48]  stride  signed byte stride, -256 to 255
    [47:0]   last    last trained address
    =======  ======  ==============================================
@@ -189,7 +193,10 @@ in A1, in the order of load pipes 0, 1 and 2:
 The history is also updated during the sweep. A lookup in D1 uses the
 history held in that cycle, which contains every AGU address that was in A1
 before it. Its 9-bit index is ``pc[10:2] ^ h[8:0]``, with bank ``index[1:0]``
-and row ``index[8:2]``, and its tag is ``pc[18:11] ^ {h[11:9], 5'b00000}``. Where lanes want one context bank,
+and row ``index[8:2]``. Its tag is ``c ^ {h[11:9], 5'b00000}``, where ``c``
+folds the PC bits above the index into ``pc[18:11]``, as
+``pc[18:11] ^ pc[26:19] ^ pc[34:27] ^ pc[42:35] ^ {1'b0, pc[47:43], pc[1:0]}``.
+Where lanes want one context bank,
 the lowest lane wins and the others have no context prediction, which is not
 counted. A tag match in D3 gives a context prediction whose address is the
 entry's address.
@@ -224,7 +231,7 @@ write wins over the D4 write and over the A1 clear.
    ==================  ====  ===============================================================
    inflight            1     set at dispatch, cleared when the AGU address reads the record
    stride bank, row    3, 7  ``pc[4:2]``, ``pc[11:5]``
-   stride tag          5     ``pc[16:12]``
+   stride tag          5     the folded stride tag
    context index       9     index used at lookup
    context tag         8     tag used at lookup
    context low bits    8     ``addr[10:3]`` of the context prediction, 0 without one
@@ -706,15 +713,16 @@ Assertions
 ==========
 
 The RTL carries concurrent assertions of the interface rules and the entry
-protocol, each disabled while ``rst`` is high.
+protocol, each disabled while ``rst`` is high or unknown.
 
 =================  ================  ==============================================================
 Assertion          Module            Fails when
 =================  ================  ==============================================================
-``g_lqid_rule``    ``rfp_dispatch``  two valid dispatch lanes at the pins carry one LQ ID
+``a_lqid_bank``    ``rfp_dispatch``  two valid lanes in the dispatch registers carry LQ IDs with
+                                     equal low two bits
 ``a_fill_bank``    ``rfp_buffer``    fill lane k in F1 carries a tag of the other bank
-``a_fill_state``   ``rfp_entries``   a fill in F1 names an entry that does not exist or is neither
-                                     PROBED nor DEAD
+``a_fill_state``   ``rfp_entries``   a fill in F1 names an entry that does not exist, or one that is
+                                     WAIT or FILLED (a FREE entry is allowed after a core reset)
 ``a_probe_state``  ``rfp_entries``   a probe issues for an entry that is not WAIT
 ``a_lqid_unique``  ``rfp_entries``   two live entries hold one LQ ID
 =================  ================  ==============================================================

@@ -231,14 +231,20 @@ begin
   undefine store_line;
 end;
 
-rule "translation change"
-  true
-==>
-begin
-  translation := 1 - translation;
-  for e: entry_t do
-    if live(e) then
-      kill(e);
+-- inv_all, after which a fill in flight may carry the word of the new translation
+ruleset renew: boolean do
+  rule "translation change"
+    true
+  ==>
+  begin
+    translation := 1 - translation;
+    for e: entry_t do
+      if renew & channel[e].phase = FILL & channel[e].ok then
+        channel[e].line.page := translation;
+      end;
+      if live(e) then
+        kill(e);
+      end;
     end;
   end;
 end;

@@ -4,7 +4,7 @@
 type
   entry_t: 0..1;
   lqid_t: scalarset(2);
-  page_t: 0..1;
+  page_t: scalarset(2);
   offset_t: 0..1;
   slots_t: 0..2;
 
@@ -57,6 +57,7 @@ type
   agu_r: record
     valid: boolean;
     lqid: lqid_t;
+    page: page_t;
     offset: offset_t;
   end;
 
@@ -64,6 +65,7 @@ type
   match_r: record
     valid: boolean;
     lqid: lqid_t;
+    page: page_t;
     offset: offset_t;
     matched: boolean;
     tag: entry_t;
@@ -90,6 +92,7 @@ var
   load: array [lqid_t] of load_t;
   store_valid: boolean;
   store_line: line_t;
+  translation: page_t;
 
 function live(e: entry_t): boolean;
 begin
@@ -136,6 +139,7 @@ begin
   f.valid := false;
 end;
 
+ruleset p: page_t do
 startstate
 begin
   for e: entry_t do
@@ -162,12 +166,15 @@ begin
   end;
   store_valid := false;
   undefine store_line;
+  translation := p;
+end;
 end;
 
 -- pin inputs of one cycle:
 --   dispatch 0 none, 1 without allocation, 2 with allocation, of dispatch_lqid
 --   agu 0 none, 1 address at the predicted offset, 2 at the other offset, of agu_lqid
---   store 0 none, 1 invalidate at the pins or, with a store pending, its cache write, 2 inv_all
+--   store 0 none, 1 invalidate at the pins or, with a store pending, its cache write,
+--     2 inv_all with a translation change
 --   fill 0 none, 1..2 lane 0 with fill_ok set or clear, 3..4 lane 1
 --   slots free probe slots, at most the number of WAIT entries
 -- an idle dispatch or AGU takes the LQ ID of the other, so that no cycle is tried twice
@@ -203,6 +210,7 @@ var
   hit: boolean;
   word: word_r;
   matches: 0..2;
+  next_translation: page_t;
 begin
   for e: entry_t do
     allocate[e] := false;
@@ -222,7 +230,7 @@ begin
       next_cache[k].valid := true;
       next_cache[k].tag := k;
       next_cache[k].ok := true;
-      next_cache[k].word.line.page := 0;
+      next_cache[k].word.line.page := translation;
       next_cache[k].word.line.offset := probe_s2[k].offset;
       next_cache[k].word.owner := probe_s2[k].owner;
       next_cache[k].word.age := FRESH;
@@ -239,10 +247,29 @@ begin
     end;
   end;
 
+  -- A fill at the pins with inv_all or later may carry the word of the new translation. Every such fill is
+  -- given the new word, because its entry was allocated before the change and its load expects the old one.
+  next_translation := translation;
+  if store = 2 then
+    for p: page_t do
+      if p != translation then
+        next_translation := p;
+      end;
+    end;
+    for k: entry_t do
+      if next_cache[k].valid & next_cache[k].ok then
+        next_cache[k].word.line.page := next_translation;
+      end;
+    end;
+    if fill_f0.valid & fill_f0.ok then
+      fill_f0.word.line.page := next_translation;
+    end;
+  end;
+
   -- store invalidate at the I0 pins marks every copy of the old word
   invalidate := store = 1 & !store_valid;
   if invalidate then
-    inv_line.page := 0;
+    inv_line.page := translation;
     inv_line.offset := 0;
     for e: entry_t do
       if entry[e].state = FILLED then
@@ -362,6 +389,7 @@ begin
         next_match.tag := e;
         next_match.usable := entry[e].offset = agu_a1.offset & !inv_kill[e];
         if next_match.usable then
+          next_match.page := agu_a1.page;
           next_match.offset := agu_a1.offset;
           next_match.owner := entry[e].owner;
           if entry[e].state = FILLED & !(fill_f1.valid & fill_f1.tag = e) then
@@ -376,11 +404,12 @@ begin
           end;
         end;
 
-        -- reference outcome: an ok fill at the F0 pins up to one cycle after the AGU address hits
+        -- reference outcome: an ok fill at the F0 pins up to one cycle after the AGU address hits,
+        -- one cycle after only without inv_all
         next_match.expect_hit := entry[e].offset = agu_a1.offset & !inv_kill[e]
           & (entry[e].state = FILLED
              | fill_f1.valid & fill_f1.tag = e & fill_f1.ok
-             | fill_f0.valid & fill_f0.tag = e & fill_f0.ok);
+             | fill_f0.valid & fill_f0.tag = e & fill_f0.ok & store != 2);
       end;
     end;
     assert matches <= 1 "two live entries match one LQ ID";
@@ -401,10 +430,12 @@ begin
           word := fill_f2.word;
           hit := true;
         case PENDING:
-          if fill_f1.valid & fill_f1.ok & fill_f1.tag = match_a2.tag then
+          if fill_f1.valid & fill_f1.ok & fill_f1.tag = match_a2.tag & !(inv_i1.valid & inv_i1.all) then
             word := fill_f1.word;
             hit := true;
           end;
+          cover "F1 word refused while inv_all is in I1"
+            fill_f1.valid & fill_f1.ok & fill_f1.tag = match_a2.tag & inv_i1.valid & inv_i1.all;
         else
         end;
       end;
@@ -412,7 +443,7 @@ begin
     end;
     if hit then
       assert word.owner = match_a2.owner "hit on a word filled for another owner";
-      assert word.line.page = 0 & word.line.offset = match_a2.offset "hit on a word of another line";
+      assert word.line.page = match_a2.page & word.line.offset = match_a2.offset "hit on a word of another line";
       assert word.age = FRESH | word.age = STALE0 | word.age = STALE1
         "hit on a word older than a store invalidated by the AGU cycle";
     end;
@@ -560,6 +591,7 @@ begin
     load[agu_lqid] := IDLE;
     for e: entry_t do
       if live(e) & entry[e].lqid = agu_lqid then
+        agu_a1.page := translation;
         agu_a1.offset := agu - 1;
       end;
     end;
@@ -567,6 +599,8 @@ begin
   if dispatch != 0 & !(agu != 0 & agu_lqid = dispatch_lqid) then
     load[dispatch_lqid] := ISSUED;
   end;
+
+  translation := next_translation;
 
   if invalidate then
     store_valid := true;

@@ -6,10 +6,9 @@ The design review of the plan worked concrete cases through the implementation
 plan, with the requirements as its only reference, and each finding below was
 fixed in the plan without easing a requirement. R14 to R16 come from a second
 review of the corrected plan, and R17 was found in the RTL by the testbench's
-random run with seed 2. The fixes of R1 to R5, R10 to R12 and R15 to R17 are
-built in the RTL, and R14 and R17 are stated in the interface rules. Of the
-tests and runs named below, only the protocol models (*Protocol models*,
-Results) and the random run with seed 2 have been run.
+random run with seed 2. Every fix is built in the RTL or stated in the
+interface rules. The last column says which test or run covers each case
+and whether it has been run; the whole sign-off run has not.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +28,8 @@ Results) and the random run with seed 2 have been run.
        fill frees it. A staged candidate of a freed or killed entry is
        dropped, and A1 matches live entries only. Built in ``rfp_entries``,
        ``rfp_probe`` and ``rfp_match``.
-     - Message model of the entry protocol: no error. Collision run case of
-       AGU before fill, reallocation and late fill: not yet run.
+     - Message model of the entry protocol: no error. Collisions run (AGU
+       before fill, reallocation, late fill): passes.
    * - R2
      - serious
      - A loop load at one PC is looked up every cycle, so its stride bank's
@@ -43,8 +42,8 @@ Results) and the random run with seed 2 have been run.
        is counted). Context training writes only, from fields kept in the LQ
        record. Built in ``rfp_dispatch``, ``rfp_stride_pred`` and
        ``rfp_context_pred``.
-     - Workload run: loops reach confidence and two probes a cycle, and
-       TRAIN_DROPS is read and checked. Not yet run.
+     - Workload run: two probes a cycle, and TRAIN_DROPS is read and
+       checked. Passes.
    * - R3
      - serious
      - A loop with stride 8 has ten instances in flight. The last trained
@@ -54,9 +53,9 @@ Results) and the random run with seed 2 have been run.
        plus the number of earlier instances of the row in flight, counted
        from the LQ records, plus the training requests of the row not yet
        written. Built in ``rfp_dispatch`` and ``rfp_stride_pred``.
-     - Workload run with dispatch-to-AGU distances of 10 cycles and more:
-       three completions a cycle and ``cmpl_hit`` checked on every predicted
-       load. Not yet run.
+     - Workload run with dispatch-to-AGU distances of 10 cycles and more
+       (three completions a cycle), and strides run, in which every load of
+       ten steady loops at distances of 9 to 14 must hit. Both pass.
    * - R4
      - serious
      - A fill and an invalidate reach entry 8 in one cycle while its probe
@@ -66,9 +65,9 @@ Results) and the random run with seed 2 have been run.
      - One next-state table covers every set of events that can meet on an
        entry in one cycle. A kill or free together with the fill frees the
        entry. Built in ``rfp_entries``.
-     - Pipeline model of the entry protocol: fails, because its run reaches
-       the time limit. Collision run sweeping every pair
-       of events on one entry at offsets of -2 to +2 cycles: not yet run.
+     - Pipeline model of the entry protocol: no error. Collisions run
+       sweeping every pair of events on one entry at offsets of -2 to +2
+       cycles: passes.
    * - R5
      - serious
      - ``rst_n`` falls just after the core raises the acknowledge of a
@@ -79,9 +78,9 @@ Results) and the random run with seed 2 have been run.
        handshake flops reset. The minimum ``rst_n`` length keeps a repeated
        access from reloading the held data while the register side loads it.
        Built in ``rfp_regport``.
-     - Reset runs, each reset alone in each cycle of a register-port
-       transfer, and the sign-off crossing check with the held data as a
-       qualified crossing. Not yet run.
+     - Resets and reset_transfer runs, each reset alone in each cycle of a
+       register-port transfer: pass. Sign-off crossing check with the held
+       data as a qualified crossing: not yet run.
    * - R6
      - serious
      - About 12,000 flops in 16 chains is 750 a chain. If the 150 ``clk_reg``
@@ -90,8 +89,8 @@ Results) and the random run with seed 2 have been run.
      - In ``shift`` both clocks come from one tester clock. The ``clk_reg``
        flops join one chain behind a lock-up latch, and the chains are
        balanced to within one flop.
-     - Scan shift simulation through every chain, and the floorplan and scan
-       check in CI. Not yet run.
+     - Scan shift simulation through every chain (``make scan-sim``) and
+       the floorplan and scan check, both in CI: pass.
    * - R7
      - serious
      - The kit's register-file Liberty charges 1.345 pJ on each clock edge,
@@ -118,8 +117,9 @@ Results) and the random run with seed 2 have been run.
      - The west half below the dispatch and LQ-record region holds the entry
        array, comparators, probe queue, match pipes and buffer macros. The
        east half holds the predictors and their logic.
-     - First placed run: utilization by region and the congestion map in the
-       run record. Not yet run.
+     - First placed run: utilization by region in the run record (run 2),
+       59% to 68% of the free area in every region. Congestion map: in the
+       record of the first routed run.
    * - R10
      - minor
      - A fill and its load's AGU address reach the pins in the same cycle.
@@ -130,8 +130,9 @@ Results) and the random run with seed 2 have been run.
        cycle longer. A1 chooses the data source from the F1 registers, and A2
        selects among the macro, F1 and F2 words. Built in ``rfp_buffer`` and
        ``rfp_match``.
-     - Collision run with the fill at offsets of -2 to +2 cycles from the AGU
-       address, checked against the interface document. Not yet run.
+     - Collisions and entries runs with the fill at offsets of -2 to +2
+       cycles from the AGU address on every load pipe, checked against the
+       interface document: pass.
    * - R11
      - minor
      - One load a cycle in lane 0, with entries tied to lane k modulo 4, uses
@@ -139,8 +140,8 @@ Results) and the random run with seed 2 have been run.
        is dropped.
      - The lanes that allocate are packed and handed to the entry groups
        from a rotating pointer. Built in ``rfp_alloc`` and ``rfp_entries``.
-     - Run with all dispatch in one lane: no drop while entries are free.
-       Not yet run.
+     - One_lane run, all dispatch in one lane: every loop load hits after
+       warm-up. Passes.
    * - R12
      - minor
      - A lookup reads a row at the edge at which training writes it and takes
@@ -149,8 +150,8 @@ Results) and the random run with seed 2 have been run.
      - A lookup takes the written word on a same-row write, and training
        starts after the sweep. Built in ``rfp_stride_pred`` and
        ``rfp_context_pred``.
-     - Four-state simulation from reset with traffic: no unknown on
-       ``probe_valid`` or any other control output. Not yet run.
+     - Four-state simulation from reset with traffic (``make xprop-sim``):
+       no unknown on ``probe_valid`` or any other control output. Passes.
    * - R13
      - minor
      - The 2,580 macro inputs need 50 ps of hold at every corner, about five
@@ -159,8 +160,9 @@ Results) and the random run with seed 2 have been run.
      - The estimate carries the hold buffers, and the registers that drive
        macro pins sit beside the macros with room for about 150 ps of
        buffering.
-     - First clock-tree run: hold buffer count and slack at macro inputs in
-       the run record. Not yet run.
+     - First clock-tree run at 32 entries: 6,884 hold buffers, 885 of them
+       on paths into the 2,580 macro inputs, worst hold slack at a macro
+       input +6.0 ps (run 4).
    * - R14
      - serious
      - A store has generated its address and waits in the store queue. A
@@ -171,8 +173,8 @@ Results) and the random run with seed 2 have been run.
        cache clears ``fill_ok`` while a store to the probed line has sent its
        invalidate and not yet written the cache. Both are rules for the
        neighbor in the interface document.
-     - Message model with the store queue: no error. Collision run with the
-       testbench's cache model keeping both rules: not yet run.
+     - Message model with the store queue: no error. Random and collisions
+       runs with the testbench's cache model keeping both rules: pass.
    * - R15
      - serious
      - Invalidates compared virtual lines. A store through another virtual
@@ -182,7 +184,8 @@ Results) and the random run with seed 2 have been run.
        which the entry keeps. Before the fill the compare uses the line bits
        within the page, and ``inv_all`` kills every live entry when a
        translation changes. Built in ``rfp_entries``.
-     - Collision run with aliased pages, snoops and ``inv_all``. Not yet run.
+     - Random and collisions runs with aliased pages, snoops and
+       ``inv_all``: pass.
    * - R16
      - serious
      - No unit aligned or extended a load shorter than 8 bytes, so a byte or
@@ -191,7 +194,7 @@ Results) and the random run with seed 2 have been run.
      - ``agu_signed`` is added, and A2 shifts the word by ``addr[2:0]`` bytes
        and zero- or sign-extends it from the load size. A load that crosses
        its word replays. Built in ``rfp_match``.
-     - Random run over every size, offset and sign. Not yet run.
+     - Sizes run over every size, offset and sign: passes.
    * - R17
      - serious
      - A load's AGU address is at the pins in cycle y, and its entry's fill
@@ -207,4 +210,5 @@ Results) and the random run with seed 2 have been run.
        fill. Built in ``rfp_entries``, which gives its I1 ``inv_all``
        register to the match pipes, and ``rfp_match``.
      - Random run with seed 2: wrong data before the fix, passes after it.
-       Directed case in the collision run: not yet run.
+       Directed case in the collisions run on every load pipe, and the
+       pipeline model with the translation change: pass.

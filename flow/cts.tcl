@@ -5,21 +5,22 @@ set dbu [$block getDbUnitsPerMicron]
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 
 # modes
-# shift times both trees as one tester clock, so hold between them is seen and repaired with the rest
+# shift times both trees as one tester clock, so hold between them is seen and repaired with the rest; the
+# scenes come before the constraints, so that the port budgets of both modes find the tree's mean arrival
+set scenes {}
+foreach mode {func shift} {
+  set_mode $mode
+  foreach corner {slow fast} kit_corner {SS FF} {
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner $kit_corner]
+    lappend scenes ${mode}_$corner
+  }
+}
 proc read_modes {} {
   read_sdc -mode func $::func_sdc
   read_sdc -mode shift $::shift_sdc
   set_mode func
 }
 read_modes
-set scenes {}
-foreach mode {func shift} {
-  foreach corner {slow fast} kit_corner {SS FF} {
-    define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner $kit_corner]
-    lappend scenes ${mode}_$corner
-  }
-}
-set_mode func
 
 # clock wires
 set_wire_rc -clock -layer M5
@@ -197,13 +198,6 @@ estimate_parasitics -placement
 write_summary $report_dir/cts_timing.txt "after repair"
 
 # clock report
-proc clock_arrival {pin clock scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
-}
 proc is_register {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
@@ -216,30 +210,22 @@ proc port_registers {} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
+    set input [expr {[$port getIoType] eq "INPUT"}]
     set front [list $net]
     for {set level 0} {$level < 4 && [llength $front] > 0} {incr level} {
       set next {}
       foreach net $front {
         foreach iterm [$net getITerms] {
+          if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
           set inst [$iterm getInst]
-          if {[$port getIoType] eq "INPUT" && [$iterm isInputSignal]} {
-            if {[is_register $inst]} {
-              dict set found [$inst getName] 1
-            } elseif {![[$inst getMaster] isBlock]} {
-              foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                  lappend next [$output getNet]
-                }
-              }
-            }
-          } elseif {[$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-            if {[is_register $inst]} {
-              dict set found [$inst getName] 1
-            } elseif {![[$inst getMaster] isBlock]} {
-              foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                  lappend next [$input getNet]
-                }
+          if {[is_register $inst]} {
+            dict set found "[string map {\\ {}} [$inst getName]]/CLK" 1
+          } elseif {![[$inst getMaster] isBlock]} {
+            foreach other [$inst getITerms] {
+              if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                lappend next [$other getNet]
               }
             }
           }
@@ -248,52 +234,62 @@ proc port_registers {} {
       set front $next
     }
   }
-  return [dict keys $found]
+  return $found
 }
 
 set handle [open $report_dir/cts_clock.txt w]
 puts $handle "clk_reg root delay: [llength $chain] x $delay_master"
 set ports [port_registers]
-foreach scene {func_slow func_fast} {
-  foreach clock {clk clk_reg} {
-    set mean [mean_clock_arrival $clock $scene]
+foreach clock {clk clk_reg} {
+  set sinks [::clock_arrival::sinks $clock]
+  foreach scene {func_slow func_fast} {
+    set arrivals [dict get $sinks $scene]
+    set registers {}
+    set macros {}
+    dict for {pin arrival} $arrivals {
+      if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+        dict set macros $pin $arrival
+      } else {
+        dict set registers $pin $arrival
+      }
+    }
+    set mean [::clock_arrival::mean $registers]
     set worst 0.0
     set worst_name ""
     set count 0
-    foreach name $ports {
-      set arrival [clock_arrival [get_pins $name/CLK] $clock $scene]
-      if {$arrival eq ""} {
-        continue
-      }
-      incr count
-      if {abs($arrival - $mean) > abs($worst)} {
-        set worst [expr {$arrival - $mean}]
-        set worst_name $name
+    dict for {pin arrival} $registers {
+      set name [get_full_name $pin]
+      if {[dict exists $ports $name]} {
+        incr count
+        if {abs($arrival - $mean) > abs($worst)} {
+          set worst [expr {$arrival - $mean}]
+          set worst_name $name
+        }
       }
     }
     puts $handle [format "%s %-7s mean register arrival %6.1f ps, %4d port registers, farthest %+6.1f ps (%s)" \
       $scene $clock $mean $count $worst $worst_name]
+    if {[dict size $macros] > 0} {
+      set offsets [lmap arrival [dict values $macros] {expr {$arrival - $mean}}]
+      puts $handle [format "%s %-7s %d macro clock pins against that mean: %+.1f to %+.1f ps" $scene $clock \
+        [dict size $macros] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
   }
-  set offsets {}
-  foreach name $hang_buffers {
-    set load [get_pins -of_objects [get_nets ${name}_net] -filter "direction == input"]
-    lappend offsets [expr {[clock_arrival $load clk $scene] - [mean_clock_arrival clk $scene]}]
-  }
-  puts $handle [format "%s macro clock pins against the clk mean: %+.1f to %+.1f ps" $scene \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
-# clock pin slew at the slow corner
-set worst_slew 0.0
+# clock slew at the slow corner, at register and macro clock pins and inside the trees
+set worst {sinks 0.0 tree 0.0}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
-      set worst_slew [expr {max($worst_slew, $slew)}]
+      set kind [expr {[is_register $inst] || [[$inst getMaster] isBlock] ? "sinks" : "tree"}]
+      dict set worst $kind [expr {max([dict get $worst $kind], $slew)}]
     }
   }
 }
-puts $handle [format "largest slew at a clock pin, slow corner: %.1f ps" $worst_slew]
+puts $handle [format "largest clock slew, slow corner: %.1f ps at register and macro pins, %.1f ps inside the trees" \
+  [dict get $worst sinks] [dict get $worst tree]]
 close $handle
 report_clock_latency -scenes func_slow >> $report_dir/cts_clock.txt
 report_clock_latency -scenes func_fast >> $report_dir/cts_clock.txt

@@ -13,8 +13,10 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules
 
 ## Status
 
-The block is **not signed off**. The flow runs at full size through detailed placement; the clock tree, routing,
-GDS and the whole sign-off run are not done yet. Open items stand in [signoff/pending](signoff/pending).
+The block is **not signed off**. CI runs the flow at full size through detailed placement. The clock tree and
+global route close timing (run 4), but detailed routing leaves 4,106 violations at the predictor macros' pin edges,
+so fill, GDS and the whole sign-off run are not done yet. The bench, coverage and mutant checks pass (29 of 30 and
+18 of 20 mutants caught). Open items stand in [signoff/pending](signoff/pending) and in the run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,6 +29,8 @@ GDS and the whole sign-off run are not done yet. Open items stand in [signoff/pe
 | Static IR drop | 3% per rail | not measured | |
 | Layer RC against extraction | within 5% per layer | not measured | |
 | Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | not measured | |
+| Global-route timing | | +16.4 ps setup (SS), +5.8 ps hold (FF), no overflow | run 4 (8d77acf) |
+| Detailed route | no router violation | 4,106 violations | run 4 |
 | Sign-off | SIGNOFF PASS, both modes, both corners | not run | |
 
 ## Building

@@ -23,3 +23,6 @@ check-tools:
 	@for command in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$command >/dev/null || { echo "check-tools: $$command is not installed" >&2; exit 1; }; \
 	done
+
+# repair of the routed design, sourced by flow/route_eco.tcl
+export ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl

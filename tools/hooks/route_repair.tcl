@@ -1,0 +1,4 @@
+# repair on extracted wires of the routed design, then route and extract again, round by round
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]

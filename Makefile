@@ -26,7 +26,7 @@ export SDC = constraints/func.sdc
 export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 
-PNR_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail finish
+PNR_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail route_eco finish
 STAGE_SCRIPTS = $(addprefix flow/,$(addsuffix .tcl,$(PNR_STAGES)))
 MACRO_LIB_SCRIPT = flow/macro_lib.tcl
 FLOOR_CHECK = scripts/check_floorplan.tcl
@@ -36,7 +36,7 @@ RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image picture check check-vt check-floorplan check-floorplan-bad check-pin-order scan-sim scan-sim-bad xprop-sim equiv equiv-bad model ci signoff clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -94,7 +94,8 @@ $(eval $(call pnr_stage,place_detail,3_3_place,$(STAMPS)/scan_stitch.ok,$(B)/3_2
 $(eval $(call pnr_stage,cts,4_cts,$(STAMPS)/place_detail.ok,$(B)/3_3_place.odb,$(B)/4_cts.odb,))
 $(eval $(call pnr_stage,route_global,5_1_grt,$(STAMPS)/cts.ok,$(B)/4_cts.odb,$(B)/5_1_grt.odb,))
 $(eval $(call pnr_stage,route_detail,5_2_route,$(STAMPS)/route_global.ok,$(B)/5_1_grt.odb,$(B)/5_2_route.odb,))
-$(eval $(call pnr_stage,finish,6_final,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v,))
+$(eval $(call pnr_stage,route_eco,5_3_eco,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/5_3_eco.odb,$(ROUTE_REPAIR_HOOK)))
+$(eval $(call pnr_stage,finish,6_final,$(STAMPS)/route_eco.ok,$(B)/5_3_eco.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v,))
 
 # layout merged with the cells' GDS by KLayout
 GDS_SCRIPT = flow/merge_gds.py
@@ -110,7 +111,7 @@ $(STAMPS)/gds.ok: $(STAMPS)/gds.in
 floorplan: $(STAMPS)/scan_swap.ok
 place: $(STAMPS)/place_detail.ok
 cts: $(STAMPS)/cts.ok
-route: $(STAMPS)/route_detail.ok
+route: $(STAMPS)/route_eco.ok
 finish: $(STAMPS)/gds.ok
 
 # placement picture
@@ -121,6 +122,17 @@ image: $(STAMPS)/place_detail.ok
 picture: $(STAMPS)/place_detail.ok
 	STAGE=image QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	convert $(B)/reports/picture_full.png -resize 50% -colors 16 $(B)/reports/picture.png
+
+# routed picture, signal layers only
+image-route: $(STAMPS)/finish.ok
+	STAGE=image INPUT=$(B)/6_final.def PICTURE=route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image_route.log
+
+# feed points of the supply drop analysis under the bump pads; the committed file must equal the one made
+# from the final DEF
+POWER_SOURCES = signoff/power_sources.toml
+power-sources: $(STAMPS)/finish.ok
+	tclsh scripts/power_sources.tcl $(B)/6_final.def $(B)/power_sources.toml
+	@cmp -s $(B)/power_sources.toml $(POWER_SOURCES) || { echo "power-sources: $(POWER_SOURCES) differs from $(B)/power_sources.toml, which the final DEF gives" >&2; exit 1; }
 
 # own checks on the placed design
 check: check-vt check-floorplan check-floorplan-bad check-pin-order
@@ -142,6 +154,60 @@ check-floorplan-bad: $(STAMPS)/place_detail.ok
 check-pin-order:
 	tclsh flow/pin_order.tcl $(B)/pin_order.csv
 	cmp doc/pin_order.csv $(B)/pin_order.csv
+
+# the routed design: no router or antenna violation, no unrouted net and no negative slack on extracted wires
+# that the pending list does not hold, then the floorplan, scan and threshold checks again
+check-route: $(STAMPS)/finish.ok
+	tclsh scripts/check_route.tcl $(B)/reports/eco_timing.txt signoff/pending
+	tclsh scripts/check_vt.tcl $(B)/6_final.def $(SLVT_LIMIT_PCT)
+	STAGE=check INPUT=$(B)/6_final.odb $(PNR) $(FLOOR_CHECK) 2>&1 | tee $(LOGS)/check_floorplan_final.log
+
+# the same check must fail on a summary with router violations, an open net and negative slack
+check-route-bad:
+	@mkdir -p $(LOGS)
+	! tclsh scripts/check_route.tcl tests/cases/eco_timing_bad.txt signoff/pending > $(LOGS)/check_route_bad.log 2>&1
+	@grep FAIL $(LOGS)/check_route_bad.log
+
+# unit rc of every signal layer against extraction of the final routing (requirement 5); layer-rc-write makes
+# flow/layer_rc.tcl from the same fit
+ROUTED = STAGE=routed INPUT=$(B)/5_3_eco.odb
+
+layer-rc: $(STAMPS)/route_eco.ok
+	$(ROUTED) $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc.log
+
+layer-rc-write: $(STAMPS)/route_eco.ok
+	$(ROUTED) LAYER_RC_WRITE=flow/layer_rc.tcl $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc_write.log
+
+# the check must fail on an M4 capacitance 10% over the fit
+layer-rc-bad: $(STAMPS)/route_eco.ok
+	rm -f $(B)/reports/layer_rc_bad.txt
+	! $(ROUTED) RC_SCALE="M4 capacitance 1.1" CHECK_NAME=layer_rc_bad $(PNR) scripts/layer_rc.tcl > $(LOGS)/layer_rc_bad.log 2>&1
+	@grep FAIL $(B)/reports/layer_rc_bad.txt
+
+# global-route slack against extracted slack on the 2,000 worst endpoints
+slack-correlation: $(STAMPS)/route_eco.ok
+	STAGE=route_detail $(PNR) scripts/slack_correlation.tcl 2>&1 | tee $(LOGS)/slack_correlation_grt.log
+	$(ROUTED) $(PNR) scripts/slack_correlation.tcl 2>&1 | tee $(LOGS)/slack_correlation.log
+
+# the check must fail when the estimate's layer capacitance is 60% high
+slack-correlation-bad: $(STAMPS)/route_eco.ok
+	rm -f $(B)/reports/slack_correlation_bad.txt
+	STAGE=route_detail RC_SCALE="M* capacitance 1.6" CHECK_NAME=slack_correlation_bad $(PNR) scripts/slack_correlation.tcl > $(LOGS)/slack_correlation_bad_grt.log 2>&1
+	! $(ROUTED) CHECK_NAME=slack_correlation_bad $(PNR) scripts/slack_correlation.tcl > $(LOGS)/slack_correlation_bad.log 2>&1
+	@grep FAIL $(B)/reports/slack_correlation_bad.txt
+
+# slack drift from placement, clock tree and global route to extracted routing, against the stage margins
+stage-drift-slacks: $(STAMPS)/route_eco.ok
+	for stage in cts route_global route_detail; do STAGE=$$stage $(PNR) scripts/stage_drift.tcl > $(LOGS)/stage_drift_$$stage.log 2>&1 || exit 1; done
+
+stage-drift: stage-drift-slacks
+	$(ROUTED) $(PNR) scripts/stage_drift.tcl 2>&1 | tee $(LOGS)/stage_drift.log
+
+# the check must fail on setup margins of zero
+stage-drift-bad: stage-drift-slacks
+	rm -f $(B)/reports/stage_drift_bad.txt
+	! $(ROUTED) MARGINS=tests/cases/setup_margins_zero.tcl CHECK_NAME=stage_drift_bad $(PNR) scripts/stage_drift.tcl > $(LOGS)/stage_drift_bad.log 2>&1
+	@grep FAIL $(B)/reports/stage_drift_bad.txt
 
 # scan shift through every chain of a stitched netlist, the placed one until the finish stage writes its own
 SCAN_NETLIST ?= $(B)/3_3_place.v
@@ -167,6 +233,15 @@ scan-sim-bad: $(SCAN_NETLIST)
 # four-state run of the RTL from reset with traffic: no control output may be unknown once reset ends
 xprop-sim:
 	$(SIM_ENV) scripts/xprop_sim.sh $(SIM_DIR)/xprop ENTRIES=$(ENTRIES) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
+
+# the same simulation must fail on a copy of the RTL whose probe arbiter has no reset
+xprop-sim-bad:
+	@mkdir -p $(SIM_DIR)/xprop_bad
+	sed 's/turn <= 1.b0;/turn <= turn;/' rtl/rfp_probe.sv > $(SIM_DIR)/xprop_bad/rfp_probe.sv
+	! cmp -s rtl/rfp_probe.sv $(SIM_DIR)/xprop_bad/rfp_probe.sv
+	! $(SIM_ENV) scripts/xprop_sim.sh $(SIM_DIR)/xprop_bad ENTRIES=$(ENTRIES) $(filter %_pkg.sv,$(RTL)) \
+	  $(filter-out %_pkg.sv %/rfp_probe.sv,$(RTL)) $(SIM_DIR)/xprop_bad/rfp_probe.sv
+	@echo "xprop-sim-bad: PASS, the unknown arbiter state was caught"
 
 # equivalence of the last netlist with the RTL, the placed one until the finish stage writes its own
 EQUIV_STAGE ?= 3_3_place
@@ -198,14 +273,29 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(B)/3_3_place.def
-	$(MAKE) check scan-sim scan-sim-bad
-	$(MAKE) equiv equiv-bad
-
-# whole sign-off from a clean build
-signoff: finish check xprop-sim
+	$(MAKE) check
+	$(MAKE) finish
+	$(MAKE) check-route check-route-bad
 	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(B)/6_final.v
-	$(MAKE) equiv EQUIV_STAGE=6_final
-	signoff run signoff/$(DESIGN).toml
+	$(MAKE) equiv equiv-bad EQUIV_STAGE=6_final
+
+# whole sign-off from a clean build: every own check runs, then the sign-off command; an own check that fails
+# must stand in signoff/pending under its target's name
+OWN_CHECKS = check xprop-sim xprop-sim-bad check-route check-route-bad power-sources layer-rc layer-rc-bad \
+  slack-correlation slack-correlation-bad stage-drift stage-drift-bad scan-sim scan-sim-bad equiv
+
+signoff: finish
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target SCAN_NETLIST=$(B)/6_final.v EQUIV_STAGE=6_final || failed="$$failed $$target"; \
+	done; \
+	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	status=0; \
+	for target in $$failed; do \
+	  if grep -q "^$$target " signoff/pending; then echo "make signoff: $$target failed, pending"; \
+	  else echo "make signoff: $$target failed and is not pending" >&2; status=1; fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(B)

@@ -54,7 +54,9 @@ set stage_inputs {
   cts          3_3_place.odb
   route_global 4_cts.odb
   route_detail 5_1_grt.odb
-  finish       5_2_route.odb
+  route_eco    5_2_route.odb
+  finish       5_3_eco.odb
+  routed       5_2_route.odb
   image        3_3_place.def
   check        3_3_place.odb
 }
@@ -99,6 +101,9 @@ switch -- [file extension $input] {
 
 # wire rc
 source $platform/setRC.tcl
+
+# the layer values fitted to extraction of this block replace the kit's
+source flow/layer_rc.tcl
 
 # the kit gives M8 and M9 no resistance, which stops the supply drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3

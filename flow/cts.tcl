@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/margins.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -184,12 +185,10 @@ write_summary $report_dir/cts_timing.txt "after the tree"
 
 # repair
 # setup keeps a margin for the drift to routed timing; hold cells are free only around hold repair
-set setup_margin 10
-set hold_margin 5
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [tech_list hold_cells.txt]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 set_dont_use $dont_use
 
 detailed_placement

@@ -1,11 +1,12 @@
 source flow/common.tcl
+source flow/margins.tcl
 read_sdc $func_sdc
 estimate_parasitics -placement
 
 # repair
 buffer_ports
-repair_design
-repair_timing -setup
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $place_setup_margin
 
 # legal placement
 detailed_placement

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set chain_count 16
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 proc driver_of {net} {
@@ -231,8 +232,19 @@ foreach order $chains {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $scan_enable
   [$gate findITerm B] connect $previous
-  [$gate findITerm Y] connect $out_net
   place_near $gate [lindex $order end]
+
+  # the port gets its own buffer beside the pin, which later repairs must keep, because the gate's output is
+  # constant in func and the port buffering passes it by
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated_net
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $gated_net
+  [$port_buffer findITerm Y] connect $out_net
+  set pin_box [$out_port getBBox]
+  $port_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [$port_buffer_master getHeight]}]
+  $port_buffer setPlacementStatus PLACED
+  $port_buffer setDoNotTouch 1
   incr chain
 }
 close $handle

@@ -151,8 +151,10 @@ write_list hold_cells.txt [require {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3x
 require {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
 write_list tie_cells.txt {{TIEHIx1_ASAP7_75t_L H} {TIELOx1_ASAP7_75t_L L}}
 
-# fillers, largest first
-write_list fill_cells.txt [require {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}]
+# fillers of every threshold flavour, largest first
+# The filler of a gap must match the implant of its neighbours. Decaps are left out, because the fill goes in
+# after detailed routing and their M1 can come too close to the router's wires.
+write_list fill_cells.txt [require {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}]
 
 # well taps
 write_list tap_cells.txt [require TAPCELL_ASAP7_75t_L]

@@ -1,4 +1,4 @@
-include = "signoff/rfp.limits.toml"
+include = ["signoff/rfp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -46,3 +46,46 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# the lock-up latch where the register-port flops join their scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch between the core-clock and register-clock parts of one scan chain, inserted by the flow"
+
+# probe lane k carries only bank k entries, and entry numbers stay below ENTRIES
+[[allow]]
+what = "constant_output"
+names = ["probe_tag"]
+reason = "bit 0 of each lane's tag is its bank and the bits above the entry count are zero at 32 entries"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.core_ack", "u_regport.reg_state[0]"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_rst_reg_sync.meta"]
+modes = ["func"]
+reason = "register-port reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_addr", "u_regport.hold_wdata", "u_regport.hold_write"]
+reason = "request fields held in the register-port domain from request to acknowledge, loaded in the core domain on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.read_hold"]
+to = ["u_regport.reg_rdata"]
+reason = "read data held in the core domain until the request falls, loaded in the register-port domain on the synchronized acknowledge"

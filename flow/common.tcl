@@ -115,6 +115,21 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_routing_layers -signal $signal_layers
 }
 
+# scan enable in the flow
+# Both modes hold scan_en by case analysis, which leaves its buffer tree without slews, so no repair would see
+# a slow leaf there. The flow frees it after reading the constraints; sign-off holds it again.
+proc free_scan_enable {modes} {
+  foreach mode $modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    unset_case_analysis [get_ports scan_en]
+  }
+  if {[lindex $modes 0] ne ""} {
+    set_mode [lindex $modes 0]
+  }
+}
+
 # cells barred from repair
 if {[file exists $tech_dir/dont_use.txt]} {
   set dont_use [tech_list dont_use.txt]

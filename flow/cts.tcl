@@ -19,7 +19,7 @@ foreach mode {func shift} {
 proc read_modes {} {
   read_sdc -mode func $::func_sdc
   read_sdc -mode shift $::shift_sdc
-  set_mode func
+  free_scan_enable {func shift}
 }
 read_modes
 

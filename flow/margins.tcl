@@ -1,7 +1,9 @@
 # setup margins of the stages before extraction, in ps
-# Each covers the loss of slack that the stage drift table shows from that stage to extracted routing.
+# Each is to cover the 95th-percentile loss of slack from its stage to extracted routing in the stage drift
+# table. The clock-tree stage lost 46 ps in run 6. Placement, timed with ideal clocks, lost 137 ps there, and
+# its margin stays open in the pending list.
 set place_setup_margin 0
-set cts_setup_margin 10
+set cts_setup_margin 50
 set grt_setup_margin 5
 
 # hold margins, in ps

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/margins.tcl
 read_sdc $func_sdc
+free_scan_enable {""}
 estimate_parasitics -placement
 
 # repair

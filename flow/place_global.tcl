@@ -1,5 +1,6 @@
 source flow/common.tcl
 read_sdc $func_sdc
+free_scan_enable {""}
 
 # placement
 # timing weights the nets and the router's estimate swells crowded cells; the density leaves room for repair

@@ -16,7 +16,7 @@ foreach mode {func shift} {
 }
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
-set_mode func
+free_scan_enable {func shift}
 
 proc write_summary {file title} {
   set handle [open $file a]

@@ -80,7 +80,7 @@ and whether it has been run; the whole sign-off run has not.
        Built in ``rfp_regport``.
      - Resets and reset_transfer runs, each reset alone in each cycle of a
        register-port transfer: pass. Sign-off crossing check with the held
-       data as a qualified crossing: not yet run.
+       data as a qualified crossing: passes (7 of 7, run 6).
    * - R6
      - serious
      - About 12,000 flops in 16 chains is 750 a chain. If the 150 ``clk_reg``
@@ -98,8 +98,8 @@ and whether it has been run; the whole sign-off run has not.
        The analysis would see about 140 mW of macro power against 31 mW.
      - The flow and sign-off read a copy of each macro Liberty made at build
        time with the internal power removed and the timing unchanged.
-     - Sign-off power check, with the macro power of 31.2 mW recorded in the
-       run record. Not yet run.
+     - Sign-off power check: passes, with a macro power of 31.25 mW of
+       62.85 mW in all (run 5).
    * - R8
      - serious
      - With one feed point a bump on a 50 um pitch and the twelve predictor
@@ -107,8 +107,10 @@ and whether it has been run; the whole sign-off run has not.
        gives about 3 W/mm\ :sup:`2` there and about 5% drop.
      - A feed point on every M9 strap under each 16 um pad, and the predictor
        macros spread over the full east height with logic between them.
-     - Sign-off IR check at the first full pass, with the drop map and the
-       feed points in the run record. Not yet run.
+     - Sign-off IR check: VSS 3.18% at the north edge on the first full pass
+       (run 5), then 0.84% on VDD and 1.62% on VSS once three M9 straps of
+       each net lie under every pad (run 6). The drop map is not yet in the
+       run record.
    * - R9
      - serious
      - The south half of the centre was given 38,000 cells and six macros,
@@ -118,8 +120,8 @@ and whether it has been run; the whole sign-off run has not.
        array, comparators, probe queue, match pipes and buffer macros. The
        east half holds the predictors and their logic.
      - First placed run: utilization by region in the run record (run 2),
-       59% to 68% of the free area in every region. Congestion map: in the
-       record of the first routed run.
+       59% to 68% of the free area in every region. Global-route congestion:
+       no overflow, and M2 to M7 at 43% to 72% of capacity (run 6).
    * - R10
      - minor
      - A fill and its load's AGU address reach the pins in the same cycle.
@@ -162,7 +164,8 @@ and whether it has been run; the whole sign-off run has not.
        buffering.
      - First clock-tree run at 32 entries: 6,884 hold buffers, 885 of them
        on paths into the 2,580 macro inputs, worst hold slack at a macro
-       input +6.0 ps (run 4).
+       input +6.0 ps (run 4). With the tree margin from the stage drift,
+       6,308 hold buffers, 779 at macro inputs, worst +10.3 ps (run 7).
    * - R14
      - serious
      - A store has generated its address and waits in the store queue. A

@@ -840,7 +840,11 @@ Power
 
 Signals route on M2 to M7, and M8 and M9 carry power only. The grid has M1
 and M2 rails, M5 and M6 straps over the rows and over every macro (reaching
-the macros' M4 power pins), and an M8 and M9 mesh. The IR analysis feeds each
+the macros' M4 power pins), M7 straps every 10.8 um that carry M6 up to the
+mesh, and an M8 and M9 mesh whose strap pairs repeat every 5.4 um, so three
+straps of each net lie under each bump pad. A via stack straight from M5 to
+M8 is not used, because its M6 pads break the 640 nm width limit of M6. The
+IR analysis feeds each
 rail only at the SoC's bumps over the block, which are 16 um pads on a 50 um
 pitch with VDD and VSS offset by half a pitch, and it has a feed point on
 every M9 strap under each pad. The static drop is at most 3% of 0.63 V (18.9 mV) on each rail.

@@ -3,8 +3,14 @@ Runs
 
 Each row of ``runs.csv`` is a run of the flow that decided something, and the record named in it gives the
 cause, the fix and the report lines. Setup slack is at the slow corner and hold slack at the fast corner, both
-in ``func``. Cells count placed standard cells without taps or fill, and area is the placer's movable cell area (run 1:
-synthesized cells and the standard-cell share of the synthesized area).
+in ``func``; from run 5 on, a figure marked sign-off is the sign-off command's, on its own extraction, and one
+marked extracted is the flow's own report on OpenRCX extraction. DRC counts router violations, and for run 5 the
+sign-off deck's markers in the windows it drew. Cells count placed standard cells without taps or fill, and area
+is the placer's movable cell area (run 1: synthesized cells and the standard-cell share of the synthesized area).
+
+The RTL is frozen at commit a157ee0, the last RTL change, from run 5 on. The die outline that the starting
+utilization of 62% gives is 125.388 x 250.830 um (core 123.228 x 248.670 um, inset 1.08 um). A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 .. csv-table::
    :file: runs.csv

@@ -6,51 +6,64 @@ prediction. One unit serves each performance core of a phone SoC. It is one flat
 18 register-file macros (twelve for the stride and context predictors, six for the buffer) and `ENTRIES` = 32
 buffer entries, and it is closed with the project's own Tcl flow driven by make.
 
-<img src="runs/r03_place.png" width="160" alt="placed layout of rfp: buffer macros in the west half, predictor macros in three columns in the east half">
+<img src="runs/r06_route.png" width="160" alt="routed layout of rfp, signal layers M2 to M7">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**. CI runs the flow at full size through detailed placement. The clock tree and
-global route close timing (run 4), but detailed routing leaves 4,106 violations at the predictor macros' pin edges,
-so fill, GDS and the whole sign-off run are not done yet. The bench, coverage and mutant checks pass (29 of 30 and
-18 of 20 mutants caught). Open items stand in [signoff/pending](signoff/pending) and in the run records.
+The block is **not signed off**. The RTL is frozen at commit a157ee0. The flow runs at full size from synthesis to
+the GDS, and CI runs all of it through fill and the GDS. The whole sign-off command has run on two layouts. On the
+layout of run 6 (commit df00d7e) every judged check passed except electrical: eleven leaves of the scan-enable
+buffer tree were up to 6 ps over the 320 ps slew limit. Run 7 (commit ee45ccc) frees scan_en in the flow so that
+the repairs see that tree, and its sign-off result is not recorded yet. Three of the project's own checks miss
+their targets and stand in [signoff/pending](signoff/pending): the M7 unit capacitance (5.9% off), global-route
+against extracted slack (46.9% within 25 ps), and the placement-stage margin. The die outline that 62% starting
+utilization gives is 125.388 x 250.830 um.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 909 ps | +39.4 ps setup slack after placement, ideal clocks | run 3 (daa0ca9) |
+| Core clock, SS 0.63 V 100 C, `func` | 909 ps | +21.1 ps setup, +8.8 ps hold (FF), sign-off | run 6 (df00d7e) |
+| Scan shift, `shift` | 10 ns | +528.9 ps setup, +8.8 ps hold (FF), sign-off | run 6 |
+| Core clock after the slew fix | 909 ps | +63.3 ps setup, +7.9 ps hold, flow on extracted wires | run 7 (ee45ccc) |
 | Setup / hold uncertainty | 25 / 8 ps | in both SDC files | |
-| Starting utilization | 62% | 62.0% | run 3 |
-| SLVT share | at most 32% of cells | 6.8% | run 3 |
-| Cell count | about 80,000 placed | 101,160 placed at ENTRIES = 32 (89,645 synthesized) | run 3 |
-| Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4.0, 2.0, 3.0 in the workload run | bench, daa0ca9 |
-| Static IR drop | 3% per rail | not measured | |
-| Layer RC against extraction | within 5% per layer | not measured | |
-| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | not measured | |
-| Global-route timing | | +16.4 ps setup (SS), +5.8 ps hold (FF), no overflow | run 4 (8d77acf) |
-| Detailed route | no router violation | 4,106 violations | run 4 |
-| Sign-off | SIGNOFF PASS, both modes, both corners | not run | |
+| Port registers against the mean arrival | 5% of the period or 30 ps | within 12.6 ps, sign-off | run 5 (bf313dd) |
+| Starting utilization | 62% | 62.0% | run 6 |
+| SLVT share | at most 32% of cells | 5.4% of the routed cells (7.1% in run 7) | run 6 |
+| Cell count | about 80,000 placed | 112,365 placed at ENTRIES = 32, 90,541 synthesized | run 7 |
+| Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 in the workload run | sign-off bench, run 5 |
+| Static IR drop | 3% per rail | VDD 0.84%, VSS 1.62% (estimate: typical-only SRAM model) | run 6 |
+| SRAM power for analysis | 31.2 mW | 31.25 mW of 62.85 mW | run 5 |
+| Layer RC against extraction | within 5% per layer | M2 to M6 within 2.0%, M7 5.9% | run 7 |
+| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 46.9% | run 7 |
+| Detailed route | no router violation | 0, and 0 antenna violations | runs 5 to 7 |
+| DRC, LVS | no class beyond a stock block's | pass, pass | run 6 |
+| Sign-off | SIGNOFF PASS, both modes, both corners | FAIL on electrical (slew) | run 6 |
+
+Timing of paths through the register files rests on their typical-only Liberty and is an estimate.
 
 ## Building
 
 ```
 make synth | floorplan | place | cts | route | finish   # each stage up to that point, in build/
-make check                                            # own floorplan, scan, Vt and pin-order checks
+make check check-route                                # own floorplan, scan, Vt, pin-order and routed checks
+make layer-rc slack-correlation stage-drift           # unit RC, slack correlation and stage margins
 make scan-sim xprop-sim                               # scan shift through every chain, four-state run
 make model                                            # Murphi models of the entry protocol (outside CI)
 make signoff                                          # the whole flow and the sign-off run
 ```
 
-`ENTRIES` and `THREADS` (default 8) are make variables. A stage is redone when the content of its inputs changes.
+`ENTRIES` and `THREADS` (default 8) are make variables. A stage is redone when the content of its inputs changes, and the thread count is one of them, since results repeat exactly only at a fixed count.
 `build/` may be a link to a folder elsewhere; it is never committed.
 
 ## Tests
 
 The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the sign-off command's lock,
-design and bench checks, the flow at full size as far as it goes, the early sign-off check on the placed design
-and the project's own checks.
+design, bench, coverage and mutant checks, the flow at full size through fill and the GDS, the early sign-off
+check on the placed design, the floorplan, scan and routed-design checks, the scan shift simulation and the
+equivalence check of the final netlist, each own check also on a bad input. `make signoff` runs every own check
+and then the whole sign-off command, and fails on any miss that [signoff/pending](signoff/pending) does not list.
 
 ## Tools
 

@@ -1,8 +1,6 @@
-# The check runs in two sessions: STAGE=route_detail times the global-route database on the router's estimate,
-# STAGE=routed times the routed one on extraction and compares the two by endpoint name. CHECK_NAME renames the
-# files of a run, and RC_SCALE scales layer values of the estimate for the check's bad case, as triples of layer
-# pattern, quantity and factor, such as "M* capacitance 1.6". The routed session keeps the flow's values, since
-# the extraction takes its via resistance from them.
+# two sessions, the global-route database on its estimate and the routed one on extraction
+# For the bad case RC_SCALE scales the estimate's layer values, as in "M* capacitance 1.6", and CHECK_NAME renames
+# its files. The routed session keeps the flow's values, since the extraction takes its via resistance from them.
 set rc_scale ""
 if {[info exists ::env(RC_SCALE)] && [info exists ::env(STAGE)] && $::env(STAGE) eq "route_detail"} {
   set rc_scale $::env(RC_SCALE)

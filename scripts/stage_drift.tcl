@@ -1,9 +1,5 @@
-# The table takes one session for each database. STAGE=cts times the placed database on the placement estimate
-# with ideal clocks, STAGE=route_global the database with the clock tree on the placement estimate with propagated
-# clocks, STAGE=route_detail the global-route database on the router's estimate, and STAGE=routed times the routed
-# database on extraction, matches the endpoints by name and judges each stage's setup margin. MARGINS names the
-# file of the margins, flow/margins.tcl unless a bad case gives another, and CHECK_NAME renames the table and the
-# extracted files of a judging session, so that a bad case can share the stages' files.
+# one session for each database, and the routed session matches the endpoints by name and judges the margins
+# MARGINS and CHECK_NAME give the bad case its own margins file and table
 source flow/common.tcl
 
 set check_name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "stage_drift"}]

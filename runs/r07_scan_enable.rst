@@ -44,4 +44,21 @@ The clock-tree report found 1,300 port registers in run 7 against 1,933 in run 6
 that the timer traces from the ports, and run 7 no longer holds scan_en constant there; the cause was not read
 further in this run.
 
-A whole sign-off run on this layout was started with ``--record``; its result is not part of this record.
+Sign-off
+--------
+
+The whole sign-off command ran on this layout (``signoff run signoff/rfp.toml -j 8 --record``). Every check that
+it had judged when this record was written passed: design, size, bench, coverage, structure, placement, grid,
+crossings, lvs, equiv, rtl, electrical (13 of 13), parasitics, slack (36 of 36), corners, macros, power, routing,
+gatesim, drc, ir and mutants. The audit of the constraints (exceptions, constrained, clocks, sdc) and the verdict
+line had not come yet.
+
+======================================  ==========================  ==========================
+Sign-off figure                         Run 6                       Run 7
+======================================  ==========================  ==========================
+setup func SS / shift SS                +21.1 / +528.9 ps           +68.5 / +538.6 ps
+hold func FF / shift FF                 +8.8 / +8.8 ps              +7.3 / +7.3 ps
+slew                                    11 pins over                pass
+static drop VDD / VSS                   0.84% / 1.62%               0.90% / 1.61%
+drc, lvs, routing                       pass                        pass
+======================================  ==========================  ==========================

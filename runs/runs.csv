@@ -5,4 +5,4 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 4,8d77acf,32,detailed route (violations),+16.4 (global route),0,+5.8 (global route),0,4106,,,r04_first_route.rst
 5,bf313dd,32,sign-off (GDS),+22.1 (sign-off),0,+1.6 (sign-off),0,279 (sign-off DRC),110787,15811,r05_first_signoff.rst
 6,df00d7e,32,sign-off (GDS),+21.1 (sign-off),0,+8.8 (sign-off),0,0,111483,15871,r06_signoff.rst
-7,ee45ccc,32,GDS,+63.3 (extracted),0,+7.9 (extracted),0,0,112365,15952,r07_scan_enable.rst
+7,ee45ccc,32,sign-off (GDS),+68.5 (sign-off),0,+7.3 (sign-off),0,0,112365,15952,r07_scan_enable.rst

@@ -14,32 +14,30 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit a157ee0. The flow runs at full size from synthesis to
-the GDS, and CI runs all of it through fill and the GDS. The whole sign-off command has run on two layouts. On the
-layout of run 6 (commit df00d7e) every judged check passed except electrical: eleven leaves of the scan-enable
-buffer tree were up to 6 ps over the 320 ps slew limit. Run 7 (commit ee45ccc) frees scan_en in the flow so that
-the repairs see that tree, and its sign-off result is not recorded yet. Three of the project's own checks miss
-their targets and stand in [signoff/pending](signoff/pending): the M7 unit capacitance (5.9% off), global-route
-against extracted slack (46.9% within 25 ps), and the placement-stage margin. The die outline that 62% starting
-utilization gives is 125.388 x 250.830 um.
+the GDS, and CI runs all of it through fill and the GDS. The whole sign-off command has run on three layouts. On
+run 7 (commit ee45ccc) every check that it had judged when this was written passed, timing in both modes at both
+corners, electrical, IR, DRC and LVS among them, and its constraint audit and verdict were still to come. Three of
+the project's own checks miss their targets and stand in [signoff/pending](signoff/pending): the M7 unit
+capacitance (5.9% off), global-route against extracted slack (46.9% within 25 ps), and the placement-stage margin.
+The die outline that 62% starting utilization gives is 125.388 x 250.830 um.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, `func` | 909 ps | +21.1 ps setup, +8.8 ps hold (FF), sign-off | run 6 (df00d7e) |
-| Scan shift, `shift` | 10 ns | +528.9 ps setup, +8.8 ps hold (FF), sign-off | run 6 |
-| Core clock after the slew fix | 909 ps | +63.3 ps setup, +7.9 ps hold, flow on extracted wires | run 7 (ee45ccc) |
+| Core clock, SS 0.63 V 100 C, `func` | 909 ps | +68.5 ps setup, +7.3 ps hold (FF), TNS 0, sign-off | run 7 (ee45ccc) |
+| Scan shift, `shift` | 10 ns | +538.6 ps setup, +7.3 ps hold (FF), sign-off | run 7 |
 | Setup / hold uncertainty | 25 / 8 ps | in both SDC files | |
 | Port registers against the mean arrival | 5% of the period or 30 ps | within 12.6 ps, sign-off | run 5 (bf313dd) |
 | Starting utilization | 62% | 62.0% | run 6 |
 | SLVT share | at most 32% of cells | 5.4% of the routed cells (7.1% in run 7) | run 6 |
 | Cell count | about 80,000 placed | 112,365 placed at ENTRIES = 32, 90,541 synthesized | run 7 |
 | Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 in the workload run | sign-off bench, run 5 |
-| Static IR drop | 3% per rail | VDD 0.84%, VSS 1.62% (estimate: typical-only SRAM model) | run 6 |
+| Static IR drop | 3% per rail | VDD 0.90%, VSS 1.61% (estimate: typical-only SRAM model) | run 7 |
 | SRAM power for analysis | 31.2 mW | 31.25 mW of 62.85 mW | run 5 |
 | Layer RC against extraction | within 5% per layer | M2 to M6 within 2.0%, M7 5.9% | run 7 |
 | Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 46.9% | run 7 |
 | Detailed route | no router violation | 0, and 0 antenna violations | runs 5 to 7 |
-| DRC, LVS | no class beyond a stock block's | pass, pass | run 6 |
-| Sign-off | SIGNOFF PASS, both modes, both corners | FAIL on electrical (slew) | run 6 |
+| DRC, LVS | no class beyond a stock block's | pass, pass | run 7 |
+| Sign-off | SIGNOFF PASS, both modes, both corners | every judged check passed, verdict not yet written | run 7 |
 
 Timing of paths through the register files rests on their typical-only Liberty and is an estimate.
 

@@ -47,11 +47,12 @@ further in this run.
 Sign-off
 --------
 
-The whole sign-off command ran on this layout (``signoff run signoff/rfp.toml -j 8 --record``). Every check that
-it had judged when this record was written passed: design, size, bench, coverage, structure, placement, grid,
-crossings, lvs, equiv, rtl, electrical (13 of 13), parasitics, slack (36 of 36), corners, macros, power, routing,
-gatesim, drc, ir and mutants. The audit of the constraints (exceptions, constrained, clocks, sdc) and the verdict
-line had not come yet.
+The whole sign-off command ran on this layout (``signoff run signoff/rfp.toml -j 8 --record``, 82 minutes) and
+gave ``SIGNOFF PASS rfp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The
+lock check was not applicable only because that run's folder had no lock beside it. It wrote
+``runs/signoff.csv``. Power 62.59 mW, macros 31.24 mW, port registers within 13.4 ps of the mean arrival, clock
+skew 22.4 ps, largest clock-pin slew 41.2 ps. The block is not signed off as a whole, because three of the
+project's own checks still miss (above).
 
 ======================================  ==========================  ==========================
 Sign-off figure                         Run 6                       Run 7

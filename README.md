@@ -15,8 +15,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules
 
 The block is **not signed off**. The RTL is frozen at commit a157ee0. The flow runs at full size from synthesis to
 the GDS, and CI runs all of it through fill and the GDS. The whole sign-off command has run on three layouts. On
-run 7 (commit ee45ccc) every check that it had judged when this was written passed, timing in both modes at both
-corners, electrical, IR, DRC and LVS among them, and its constraint audit and verdict were still to come. Three of
+run 7 (commit ee45ccc) it gave SIGNOFF PASS, with timing in both modes at both corners, electrical, IR, DRC and
+LVS. The block is still not signed off, because three of
 the project's own checks miss their targets and stand in [signoff/pending](signoff/pending): the M7 unit
 capacitance (5.9% off), global-route against extracted slack (46.9% within 25 ps), and the placement-stage margin.
 The die outline that 62% starting utilization gives is 125.388 x 250.830 um.
@@ -37,7 +37,7 @@ The die outline that 62% starting utilization gives is 125.388 x 250.830 um.
 | Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 46.9% | run 7 |
 | Detailed route | no router violation | 0, and 0 antenna violations | runs 5 to 7 |
 | DRC, LVS | no class beyond a stock block's | pass, pass | run 7 |
-| Sign-off | SIGNOFF PASS, both modes, both corners | every judged check passed, verdict not yet written | run 7 |
+| Sign-off | SIGNOFF PASS, both modes, both corners | SIGNOFF PASS (27 passed) | run 7 |
 
 Timing of paths through the register files rests on their typical-only Liberty and is an estimate.
 

@@ -75,7 +75,7 @@ synth: $(STAMPS)/synth.ok
 # place-and-route stages: name, script, previous stamp, previous checkpoint, outputs, extra inputs
 define pnr_stage
 $(STAMPS)/$(1).in: $(3) FORCE
-	$$(call input_hash,flow/$(1).tcl $(FLOW_SHARED) $(CONSTRAINTS) $(TECH)/* $(4) $(6),THREADS=$(THREADS) $(PNR_VERSION))
+	$$(call input_hash,flow/$(1).tcl $(FLOW_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(4) $(6),THREADS=$(THREADS) $(PNR_VERSION))
 
 $(STAMPS)/$(1).ok: $(STAMPS)/$(1).in
 	@mkdir -p $(LOGS)
@@ -189,10 +189,10 @@ slack-correlation: $(STAMPS)/route_eco.ok
 	STAGE=route_detail $(PNR) scripts/slack_correlation.tcl 2>&1 | tee $(LOGS)/slack_correlation_grt.log
 	$(ROUTED) $(PNR) scripts/slack_correlation.tcl 2>&1 | tee $(LOGS)/slack_correlation.log
 
-# the check must fail when the estimate's layer capacitance is 60% high
+# the check must fail when the estimate takes the layer values without the rules, with their capacitance 60% high
 slack-correlation-bad: $(STAMPS)/route_eco.ok
 	rm -f $(B)/reports/slack_correlation_bad.txt
-	STAGE=route_detail RC_SCALE="M* capacitance 1.6" CHECK_NAME=slack_correlation_bad $(PNR) scripts/slack_correlation.tcl > $(LOGS)/slack_correlation_bad_grt.log 2>&1
+	STAGE=route_detail ESTIMATE_HOOK= RC_SCALE="M* capacitance 1.6" CHECK_NAME=slack_correlation_bad $(PNR) scripts/slack_correlation.tcl > $(LOGS)/slack_correlation_bad_grt.log 2>&1
 	! $(ROUTED) CHECK_NAME=slack_correlation_bad $(PNR) scripts/slack_correlation.tcl > $(LOGS)/slack_correlation_bad.log 2>&1
 	@grep FAIL $(B)/reports/slack_correlation_bad.txt
 
@@ -280,7 +280,7 @@ ci:
 	$(MAKE) equiv equiv-bad EQUIV_STAGE=6_final
 
 # whole sign-off from a clean build: every own check runs, then the sign-off command; an own check that fails
-# must stand in signoff/pending under its target's name
+# must stand in signoff/pending under its target's name. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check xprop-sim xprop-sim-bad check-route check-route-bad power-sources layer-rc layer-rc-bad \
   slack-correlation slack-correlation-bad stage-drift stage-drift-bad scan-sim scan-sim-bad equiv
 
@@ -289,7 +289,7 @@ signoff: finish
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target SCAN_NETLIST=$(B)/6_final.v EQUIV_STAGE=6_final || failed="$$failed $$target"; \
 	done; \
-	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	status=0; \
 	for target in $$failed; do \
 	  if grep -q "^$$target " signoff/pending; then echo "make signoff: $$target failed, pending"; \

@@ -109,6 +109,15 @@ source flow/layer_rc.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# estimates of the router in use, where it has its own
+# ESTIMATE_HOOK names a script that sets them after the layer values; with none, the layer values stand
+if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+  if {![file isfile $::env(ESTIMATE_HOOK)]} {
+    error "ESTIMATE_HOOK names $::env(ESTIMATE_HOOK), which does not exist"
+  }
+  source $::env(ESTIMATE_HOOK)
+}
+
 # layers
 set signal_layers M2-M7
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {

@@ -26,3 +26,6 @@ check-tools:
 
 # repair of the routed design, sourced by flow/route_eco.tcl
 export ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl
+
+# wire estimates from the extraction rules, sourced by flow/common.tcl
+export ESTIMATE_HOOK = tools/hooks/estimate.tcl

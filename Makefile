@@ -30,13 +30,13 @@ PNR_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail cts r
 STAGE_SCRIPTS = $(addprefix flow/,$(addsuffix .tcl,$(PNR_STAGES)))
 MACRO_LIB_SCRIPT = flow/macro_lib.tcl
 FLOOR_CHECK = scripts/check_floorplan.tcl
-FLOW_OWN = flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) flow/pin_order.tcl flow/image.tcl $(FLOOR_CHECK)
+FLOW_OWN = flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) flow/pin_order.tcl flow/image.tcl flow/views.tcl $(FLOOR_CHECK)
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) $(FLOW_OWN),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
 RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -108,11 +108,28 @@ $(STAMPS)/gds.ok: $(STAMPS)/gds.in
 	@test -s $(B)/6_final.gds || { echo "gds: $(B)/6_final.gds was not written" >&2; exit 1; }
 	touch $@
 
+# hand-off views: abstract, Liberty and SPEF for each corner, the functional constraints, netlist and GDS; each
+# corner in a session of its own
+$(STAMPS)/views.in: $(STAMPS)/gds.ok FORCE
+	$(call input_hash,flow/views.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(B)/6_final.odb $(B)/6_final.gds,THREADS=$(THREADS) $(PNR_VERSION))
+
+$(STAMPS)/views.ok: $(STAMPS)/views.in
+	rm -rf $(B)/views
+	for corner in slow fast; do \
+	  STAGE=views VIEW_CORNER=$$corner $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
+	done
+	@for file in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+	  $(DESIGN)_func.sdc 6_final.v 6_final.gds; do \
+	  test -s $(B)/views/$$file || { echo "views: $(B)/views/$$file was not written" >&2; exit 1; }; \
+	done
+	touch $@
+
 floorplan: $(STAMPS)/scan_swap.ok
 place: $(STAMPS)/place_detail.ok
 cts: $(STAMPS)/cts.ok
 route: $(STAMPS)/route_eco.ok
 finish: $(STAMPS)/gds.ok
+views: $(STAMPS)/views.ok
 
 # placement picture
 image: $(STAMPS)/place_detail.ok
@@ -284,7 +301,7 @@ ci:
 OWN_CHECKS = check xprop-sim xprop-sim-bad check-route check-route-bad power-sources layer-rc layer-rc-bad \
   slack-correlation slack-correlation-bad stage-drift stage-drift-bad scan-sim scan-sim-bad equiv
 
-signoff: finish
+signoff: finish views
 	@failed=""; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target SCAN_NETLIST=$(B)/6_final.v EQUIV_STAGE=6_final || failed="$$failed $$target"; \
@@ -296,6 +313,13 @@ signoff: finish
 	  else echo "make signoff: $$target failed and is not pending" >&2; status=1; fi; \
 	done; \
 	exit $$status
+
+# static drop maps of the last sign-off run for its record, as IR_MAP_VDD.png and IR_MAP_VSS.png
+ir-map:
+	@test -n "$(IR_MAP)" || { echo "ir-map: set IR_MAP, such as IR_MAP=runs/r09_ir" >&2; exit 1; }
+	for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py $(BUILD_ROOT)/signoff/$(DESIGN)/ir/$$rail.voltage.csv $(IR_MAP)_$$rail.png || exit 1; \
+	done
 
 clean:
 	rm -rf $(B)

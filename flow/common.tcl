@@ -57,6 +57,7 @@ set stage_inputs {
   route_eco    5_2_route.odb
   finish       5_3_eco.odb
   routed       5_2_route.odb
+  views        6_final.odb
   image        3_3_place.def
   check        3_3_place.odb
 }
@@ -78,12 +79,17 @@ if {[file extension $input] ne ".odb"} {
     read_lef $lef
   }
 }
-define_corners slow fast
-foreach lib [corner_libs slow SS] {
-  read_liberty -corner slow $lib
+# A timing view is written in a session that loads its own corner alone (VIEW_CORNER), so that no value of the
+# other corner can enter it.
+set corners {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners $::env(VIEW_CORNER)
 }
-foreach lib [corner_libs fast FF] {
-  read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [corner_libs $corner [dict get {slow SS fast FF} $corner]] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 switch -- [file extension $input] {

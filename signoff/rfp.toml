@@ -1,6 +1,10 @@
 include = ["signoff/rfp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The constraint audit of one mode and corner took 55 minutes in run 7 and ran past the 60 minutes that a
+# patience of 3 allows in run 9, on a busier machine.
+patience = 6
+
 [files]
 synth = "build/rfp/1_synth.v"
 def = "build/rfp/6_final.def"

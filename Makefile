@@ -131,18 +131,18 @@ route: $(STAMPS)/route_eco.ok
 finish: $(STAMPS)/gds.ok
 views: $(STAMPS)/views.ok
 
-# placement picture
+# placement picture, drawn by the open layout viewer, which has no use for the estimate hook
 image: $(STAMPS)/place_detail.ok
-	STAGE=image QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+	STAGE=image ESTIMATE_HOOK= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image.log
 
 # small picture for runs/: the layout viewer at 0.2 um a pixel, then half size in 16 colours
 picture: $(STAMPS)/place_detail.ok
-	STAGE=image QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	STAGE=image ESTIMATE_HOOK= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	convert $(B)/reports/picture_full.png -resize 50% -colors 16 $(B)/reports/picture.png
 
 # routed picture, signal layers only
 image-route: $(STAMPS)/finish.ok
-	STAGE=image INPUT=$(B)/6_final.def PICTURE=route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image_route.log
+	STAGE=image ESTIMATE_HOOK= INPUT=$(B)/6_final.def PICTURE=route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image_route.log
 
 # feed points of the supply drop analysis under the bump pads; the committed file must equal the one made
 # from the final DEF

@@ -99,7 +99,7 @@ and whether it has been run; the whole sign-off run has not.
      - The flow and sign-off read a copy of each macro Liberty made at build
        time with the internal power removed and the timing unchanged.
      - Sign-off power check: passes, with a macro power of 31.25 mW of
-       62.85 mW in all (run 5).
+       62.85 mW in all (run 5), and 31.24 mW of 62.53 mW (run 9).
    * - R8
      - serious
      - With one feed point a bump on a 50 um pitch and the twelve predictor
@@ -109,8 +109,8 @@ and whether it has been run; the whole sign-off run has not.
        macros spread over the full east height with logic between them.
      - Sign-off IR check: VSS 3.18% at the north edge on the first full pass
        (run 5), then 0.84% on VDD and 1.62% on VSS once three M9 straps of
-       each net lie under every pad (run 6). The drop map is not yet in the
-       run record.
+       each net lie under every pad (run 6), and 0.87% and 1.60% with the
+       drop map of each rail in the run record (run 9).
    * - R9
      - serious
      - The south half of the centre was given 38,000 cells and six macros,
@@ -165,7 +165,8 @@ and whether it has been run; the whole sign-off run has not.
      - First clock-tree run at 32 entries: 6,884 hold buffers, 885 of them
        on paths into the 2,580 macro inputs, worst hold slack at a macro
        input +6.0 ps (run 4). With the tree margin from the stage drift,
-       6,308 hold buffers, 779 at macro inputs, worst +10.3 ps (run 7).
+       6,308 hold buffers, 779 at macro inputs, worst +10.3 ps (run 7), and
+       6,295 hold buffers, 932 at macro inputs, worst +8.8 ps (run 9).
    * - R14
      - serious
      - A store has generated its address and waits in the store queue. A

@@ -955,6 +955,35 @@ Long paths are fixed in the RTL until placed timing at the slow corner, with
 scan flops, clock gates, 5% OCV and the uncertainty, is within 5% of the
 period.
 
+Wire estimates and stage margins
+--------------------------------
+
+Before extraction the flow estimates wires from the kit's extraction rules
+where the place-and-route program can forecast extraction from them (Tools,
+Wire estimates). Per-layer unit resistance and capacitance, fitted to
+OpenRCX extraction of this block's routed signal nets, stand in for a program
+that cannot, and each layer must lie within 5% of the fit. On run 8 the
+global-route estimate was within 25 ps of extracted setup slack on 97.5% of
+the 2,000 worst endpoints (95% required).
+
+Each stage before extraction repairs setup to a margin that covers the
+95th-percentile loss of slack from that stage to extracted routing, over the
+2,000 worst endpoints after routing:
+
+==============  ====================  ==================  ==========
+Stage           Timed with            Loss, run 8 (ps)    Margin (ps)
+==============  ====================  ==================  ==========
+placement       ideal clocks          150                 165
+clock tree      propagated clocks     16                  50
+global route    propagated clocks     16                  20
+==============  ====================  ==================  ==========
+
+Placement loses most, because the tree that follows puts hold buffers in front
+of the macro inputs and clocks the clock gates ahead of their registers. The
+clock-tree margin was set over the 46 ps that run 6 measured before the
+estimates took the extraction rules, and was kept. Repair on the extracted routing keeps a
+setup margin of 5 ps and a hold margin of 3 ps.
+
 Crossings
 ---------
 

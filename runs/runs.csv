@@ -6,3 +6,5 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 5,bf313dd,32,sign-off (GDS),+22.1 (sign-off),0,+1.6 (sign-off),0,279 (sign-off DRC),110787,15811,r05_first_signoff.rst
 6,df00d7e,32,sign-off (GDS),+21.1 (sign-off),0,+8.8 (sign-off),0,0,111483,15871,r06_signoff.rst
 7,ee45ccc,32,sign-off (GDS),+68.5 (sign-off),0,+7.3 (sign-off),0,0,112365,15952,r07_scan_enable.rst
+8,c42a487,32,detailed route and own checks (GDS),+53.2 (extracted),0,+8.9 (extracted),0,0,114005,15977,r08_estimates.rst
+9,24d83c0,32,sign-off (GDS),+57.9 (sign-off),0,+8.5 (sign-off),0,0,114005,15977,r09_signoff.rst

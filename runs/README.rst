@@ -15,3 +15,8 @@ needs a reason from a report, a review or a failing test, named in its commit.
 .. csv-table::
    :file: runs.csv
    :header-rows: 1
+
+``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
+``--record`` (run 9), against which the next run's figures are compared. ``r09_ir_VDD.png`` and ``r09_ir_VSS.png``
+are drawn by ``make ir-map`` from that run's node voltages, and ``r09_route.png`` by ``make image-route``, reduced to
+half size.

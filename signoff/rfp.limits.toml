@@ -94,3 +94,8 @@ min = 2.0
 [[goal]]
 figure = "bench_completions_per_cycle"
 min = 3.0
+
+# die outline at RTL freeze: 125.388 x 250.830 um, from the starting utilization of 62%
+[[goal]]
+figure = "die_area_um2"
+max = 31452.0

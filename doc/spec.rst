@@ -765,13 +765,29 @@ Macro                   Count  Size (um)    Area (um\ :sup:`2`)
 ``fakeregfile_64x64``   6      8.36 x 28.0  1,404.5
 ======================  =====  ===========  ===================
 
-The outline is derived from the synthesized netlist. The core area is the
-standard-cell area, with every flop counted at the size of its scan flop,
-plus the macro area, divided by the starting utilization of 62%. The die is
-twice as tall as wide, and the core is inset by 1.08 um (four rows) on every
-side, so the die width w solves (w - 2.16)(2w - 2.16) = core area. The core
-is then rounded to whole sites of 0.054 um and rows of 0.27 um. The run
-records (*Runs*) give the die, the core and the utilization of each run.
+The outline was derived from the synthesized netlist and frozen at RTL
+freeze. The core area is the standard-cell area, with every flop counted at
+the size of its scan flop, plus the macro area, divided by the starting
+utilization of 62%. The die is twice as tall as wide, and the core is inset
+by 1.08 um (four rows) on every side, so the die width w solves
+(w - 2.16)(2w - 2.16) = core area. The core is then rounded to whole sites
+of 0.054 um and rows of 0.27 um.
+
+At RTL freeze the cells and macros came to about 19,000 um\ :sup:`2`,
+which gives the frozen outline:
+
+=============  ====================  ===========================
+Item           Size (um)             Area (um\ :sup:`2`)
+=============  ====================  ===========================
+core           123.228 x 248.670     30,643 (2,282 sites x 921 rows)
+die            125.388 x 250.830     31,451
+=============  ====================  ===========================
+
+The floorplan script states these figures rather than deriving them again,
+so that a later synthesis or ECO cannot move the die. The specification's
+limit on the die area is 31,452 um\ :sup:`2`. The floorplan check holds the
+placed design to the outline and reports the starting utilization that it
+gives, which must stay within 62 +- 2%.
 
 Regions
 -------

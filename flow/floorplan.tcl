@@ -32,15 +32,14 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# a die twice as tall as wide, the core inset by four rows, sized for the starting utilization
-set start_utilization 0.62
+# Frozen at RTL freeze, so that no resynthesis or ECO moves the die. The synthesized cells, flops at scan size,
+# and the macros came to about 19,000 um2, which at the starting utilization of 62% asks for 30,650 um2 of core
+# twice as tall as wide: 2,282 sites by 921 rows (30,643 um2), inset by four rows on every side.
 set margin 1.08
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set die_width [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_target))) / 4}]
-set core_sites [expr {round(($die_width - 2 * $margin) / $site_width)}]
-set core_rows [expr {round((2 * $die_width - 2 * $margin) / $row_height)}]
+set core_sites 2282
+set core_rows 921
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]

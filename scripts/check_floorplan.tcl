@@ -44,6 +44,18 @@ set die_height [um [$die dy]]
 verdict [expr {abs($die_height / $die_width - 2.0) < 0.02}] \
   [format "outline %.2f x %.2f um is 2:1, tall" $die_width $die_height]
 
+# frozen outline: the die area goal of the limits file
+set limits_file signoff/$::env(DESIGN).limits.toml
+set handle [open $limits_file]
+set limits [read $handle]
+close $handle
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits -> die_limit]} {
+  verdict 0 "$limits_file holds no die_area_um2 goal"
+} else {
+  set die_area [expr {$die_width * $die_height}]
+  verdict [expr {$die_area <= $die_limit}] [format "die area %.1f um2 within the frozen %.1f um2" $die_area $die_limit]
+}
+
 # starting utilization: cells, taps and macros over the core as the design enters placement; a placed design
 # carries the cell area that the scan swap recorded then
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]

@@ -36,7 +36,7 @@ RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -225,6 +225,24 @@ stage-drift-bad: stage-drift-slacks
 	rm -f $(B)/reports/stage_drift_bad.txt
 	! $(ROUTED) MARGINS=tests/cases/setup_margins_zero.tcl CHECK_NAME=stage_drift_bad $(PNR) scripts/stage_drift.tcl > $(LOGS)/stage_drift_bad.log 2>&1
 	@grep FAIL $(B)/reports/stage_drift_bad.txt
+
+# worst setup path of each risk class of the specification on the final layout, with the extracted wires of the
+# slow view
+FINAL = STAGE=check INPUT=$(B)/6_final.odb
+RISK_INPUTS = $(B)/6_final.odb $(B)/views/$(DESIGN)_slow.spef
+
+$(B)/6_final.odb: $(STAMPS)/finish.ok
+$(B)/views/$(DESIGN)_slow.spef: $(STAMPS)/views.ok
+
+risk-paths: $(RISK_INPUTS)
+	$(FINAL) $(PNR) scripts/risk_paths.tcl 2>&1 | tee $(LOGS)/risk_paths.log
+
+# the report must fail on a class whose start registers do not exist and on one whose starts reach none of its ends
+risk-paths-bad: $(RISK_INPUTS)
+	rm -f $(B)/reports/risk_paths_bad.txt
+	! $(FINAL) CLASSES=tests/cases/risk_classes_bad.tcl CHECK_NAME=risk_paths_bad $(PNR) scripts/risk_paths.tcl > $(LOGS)/risk_paths_bad.log 2>&1
+	@grep FAIL $(B)/reports/risk_paths_bad.txt
+	@test $$(grep -c '^FAIL' $(B)/reports/risk_paths_bad.txt) -eq 2 || { echo "risk-paths-bad: both broken classes must fail" >&2; exit 1; }
 
 # scan shift through every chain of a stitched netlist, the placed one until the finish stage writes its own
 SCAN_NETLIST ?= $(B)/3_3_place.v

@@ -889,7 +889,11 @@ uncertainty are 25 ps and 8 ps in every mode. The timing corner for setup is
 SS, 0.63 V, 100 C.
 
 The macro clock pins join the register tree rather than a tree of their own.
-The tree holds the skew at the port registers near the mean arrival, because
+Each pin hangs on its own buffer, fed from the net one stage above the
+nearest leaf buffer, so that the macros are clocked up to one stage ahead of
+the registers. Every macro input needs 50 ps of hold, which the early clock
+partly meets without hold buffers, and the read paths gain the same time. The
+tree holds the skew at the port registers near the mean arrival, because
 the port budgets count from there. ``clk_reg`` has its own small tree.
 
 Clock gates
@@ -1012,8 +1016,12 @@ is stable before the synchronized qualifier can use it.
 Scan
 ----
 
-Every flop is a scan flop, in 16 chains balanced to within one flop and
-stitched by placement after global placement. The ``clk_reg`` flops join one
+Every flop is a scan flop, in 16 chains balanced to within one flop. The
+chains are stitched by placement after global placement, and each chain is
+walked again once the clock tree is built, so that a flop is followed by a
+near flop on its own leaf clock net wherever there is one. A scan path between
+two leaves of the tree needs a hold buffer at the fast corner, and one within
+a leaf does not. The ``clk_reg`` flops join one
 chain behind a lock-up latch, the only place where a chain crosses domains. No
 chain ends on the first stage of a synchronizer. ``scan_out`` is held low
 outside ``shift``.

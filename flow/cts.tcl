@@ -104,10 +104,13 @@ foreach inst [$block getInsts] {
 }
 
 # hang the macros
-# Each clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer, so
-# that it sits one stage below the same net as its neighbouring registers. A buffer per pin keeps the macros
-# within about 15 ps of the register arrival, where one for both pins came about 25 ps late.
+# Each clock pin gets a buffer of its own beside it, fed from the net one stage above the nearest leaf buffer,
+# so that the macro clocks run up to one stage ahead of the registers. Every macro input needs 50 ps of hold,
+# and an early macro clock meets much of it without hold buffers, while the read paths gain the same time.
+# The macro inputs are driven by registers beside the macros and have the setup slack to spare. A buffer per
+# pin keeps the spread between macros small, where one for both pins came about 25 ps late.
 set hang_master [[ord::get_db] findMaster [lindex $tree_cells 2]]
+set macro_clock_lead 1
 set hang_buffers {}
 foreach pin $macro_pins {
   lassign $pin iterm port
@@ -122,11 +125,19 @@ foreach pin $macro_pins {
       set best_distance $distance
     }
   }
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_lead} {incr level} {
+    set driver [driver_of $feed]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   set name clk_macro_[llength $hang_buffers]
   set buffer [odb::dbInst_create $block $hang_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {$pin_x - round(4.0 * $dbu) - [$hang_master getWidth]}] [expr {$pin_y - round(0.135 * $dbu)}]
@@ -165,6 +176,10 @@ if {[llength $chain] > 0} {
 global_connect
 detailed_placement
 
+# scan chains by leaf net
+source flow/scan_order.tcl
+scan_reorder $report_dir/scan_chains.txt
+
 # constraints with the tree
 # the port budgets now count from the mean arrival at the registers
 read_modes
@@ -202,16 +217,20 @@ proc is_register {inst} {
 }
 
 # registers on port paths: ahead of each output and behind each input, through logic of a few levels
-proc port_registers {} {
+proc port_registers {{direction ""}} {
   set found {}
   foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
+    if {$direction ne "" && [$port getIoType] ne $direction} {
+      continue
+    }
     set input [expr {[$port getIoType] eq "INPUT"}]
     set front [list $net]
-    for {set level 0} {$level < 4 && [llength $front] > 0} {incr level} {
+    set depth [expr {$direction eq "" ? 4 : 8}]
+    for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
       set next {}
       foreach net $front {
         foreach iterm [$net getITerms] {
@@ -295,36 +314,92 @@ report_clock_latency -scenes func_fast >> $report_dir/cts_clock.txt
 report_clock_skew -scenes func_slow >> $report_dir/cts_clock.txt
 report_clock_skew -hold -scenes func_fast >> $report_dir/cts_clock.txt
 
-# hold buffers at macro inputs
-set hold_buffers {}
+# hold buffers by the kind of pin that they serve
+# A buffer counts for the first pin that it reaches through other hold buffers. Scan inputs are timed in
+# shift; port registers hold the inputs' minimum delay of zero at the mean arrival.
+set input_registers [port_registers INPUT]
+proc hold_class {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[[$inst getMaster] isBlock]} {
+    return "macro input"
+  } elseif {[string match SDF* $master] && $pin eq "SI"} {
+    return "scan input"
+  } elseif {[string match SDF* $master] && $pin eq "D"} {
+    if {[dict exists $::input_registers "[string map {\\ {}} [$inst getName]]/CLK"]} {
+      return "input port register"
+    }
+    return "register data"
+  } elseif {[string match scan_lockup_* [$inst getName]]} {
+    return "lock-up latch"
+  } elseif {[string match ICG* $master]} {
+    return "clock-gate enable"
+  }
+  return "other"
+}
+set classes {"scan input" "lock-up latch" "input port register" "register data" "macro input" "clock-gate enable" "other"}
+set buffer_count [dict create]
+set pin_count [dict create]
+foreach class $classes {
+  dict set buffer_count $class 0
+  dict set pin_count $class 0
+}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set front [list [[$inst findITerm Y] getNet]]
+  set class ""
+  while {$class eq "" && [llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match hold* [[$iterm getInst] getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {$class eq ""} {
+          set class [hold_class $iterm]
+        }
+      }
+    }
+    set front $next
+  }
+  if {$class eq ""} {
+    set class other
+  }
+  dict incr buffer_count $class
+}
 set macro_inputs 0
 set worst_hold 1e30
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
       continue
     }
-    incr macro_inputs
-    set worst_hold [expr {min($worst_hold, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min])}]
     set driver [driver_of [$iterm getNet]]
-    while {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
-      dict set hold_buffers [[$driver getInst] getName] 1
-      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+    } else {
+      dict incr pin_count [hold_class $iterm]
+    }
+    if {[[$inst getMaster] isBlock]} {
+      incr macro_inputs
+      set worst_hold [expr {min($worst_hold, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min])}]
     }
   }
 }
-set all_hold 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    incr all_hold
-  }
-}
 set handle [open $report_dir/cts_hold.txt w]
-puts $handle "hold buffers: $all_hold, of which [dict size $hold_buffers] on the paths into $macro_inputs macro inputs"
-puts $handle [format "worst hold slack at a macro input: %.1f ps" $worst_hold]
+puts $handle "hold buffers: [tcl::mathop::+ {*}[dict values $buffer_count]]"
+puts $handle [format "  %-20s %8s %8s" "served pin" buffers pins]
+foreach class $classes {
+  puts $handle [format "  %-20s %8d %8d" $class [dict get $buffer_count $class] [dict get $pin_count $class]]
+}
+puts $handle [format "worst hold slack at the %d macro inputs: %.1f ps" $macro_inputs $worst_hold]
 close $handle
 
 write_db $level_dir/4_cts.odb

@@ -185,7 +185,7 @@ proc place_near {inst other} {
 }
 
 # stitch
-set handle [open $report_dir/scan_chains.txt w]
+set handle [open $report_dir/scan_chains_stitch.txt w]
 set chain 0
 foreach order $chains {
   set in_port [$block findBTerm "scan_in\[$chain\]"]

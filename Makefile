@@ -36,7 +36,7 @@ RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -144,6 +144,10 @@ picture: $(STAMPS)/place_detail.ok
 image-route: $(STAMPS)/finish.ok
 	STAGE=image ESTIMATE_HOOK= INPUT=$(B)/6_final.def PICTURE=route QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(LOGS)/image_route.log
 
+# small floorplan picture of the final layout: cell density, macros by group and pins by interface
+floorplan-picture: $(STAMPS)/finish.ok
+	python3 scripts/floorplan_picture.py $(B)/6_final.def $(PLATFORM_DIR)/lef $(B)/reports/floorplan.png
+
 # feed points of the supply drop analysis under the bump pads; the committed file must equal the one made
 # from the final DEF
 POWER_SOURCES = signoff/power_sources.toml
@@ -244,8 +248,9 @@ risk-paths-bad: $(RISK_INPUTS)
 	@grep FAIL $(B)/reports/risk_paths_bad.txt
 	@test $$(grep -c '^FAIL' $(B)/reports/risk_paths_bad.txt) -eq 2 || { echo "risk-paths-bad: both broken classes must fail" >&2; exit 1; }
 
-# scan shift through every chain of a stitched netlist, the placed one until the finish stage writes its own
-SCAN_NETLIST ?= $(B)/3_3_place.v
+# scan shift through every chain of the final netlist; the clock-tree stage writes the chain order, which it
+# changes
+SCAN_NETLIST ?= $(B)/6_final.v
 SCAN_CHAINS = $(B)/reports/scan_chains.txt
 SIM_DIR = $(B)/sim
 SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)"
@@ -317,7 +322,7 @@ ci:
 # whole sign-off from a clean build: every own check runs, then the sign-off command; an own check that fails
 # must stand in signoff/pending under its target's name. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check xprop-sim xprop-sim-bad check-route check-route-bad power-sources layer-rc layer-rc-bad \
-  slack-correlation slack-correlation-bad stage-drift stage-drift-bad scan-sim scan-sim-bad equiv
+  slack-correlation slack-correlation-bad stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad equiv
 
 signoff: finish views
 	@failed=""; \

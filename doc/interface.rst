@@ -20,8 +20,8 @@ Ports
 =====
 
 The budget is the delay outside the block, as an input or output delay
-against the port's clock (the requirements, I/O delays). The scan ports are
-timed only in ``shift``. Every port has a ``BUFx4_ASAP7_75t_L`` driver and a
+against the port's clock (the requirements, I/O delays). The scan ports have
+budgets of 40% of the period in both modes, the project's own. Every port has a ``BUFx4_ASAP7_75t_L`` driver and a
 2 fF load.
 
 ===================  =====  ===  =======  ======  ==================================================

@@ -841,8 +841,9 @@ Pins
 The west edge carries 1,099 pins: dispatch 224, AGU 177, invalidate 130,
 probe 116, free slots 3, fill 230 and completion 219. From north to south
 they are in the order dispatch, invalidate, probe and free slots, fill, then
-AGU and completion of load pipe 0, 1 and 2, and within each bus in the
-neighbor's pin order, which the pin-order table of the hand-off records. They
+AGU and completion of load pipe 0, 1 and 2. The block owns this order and
+writes it, bus by bus, into the pin-order table of the hand-off, from which
+the neighbor takes it. They
 use M4 (0.048 um pitch) and M6 (0.064 um pitch) in turn, 0.18 um apart from
 2 um below the north-west corner, with 0.72 um between buses. Each layer then
 has a pin every 0.36 um (7.5 M4 or 5.6 M6 tracks), and each pin is moved to
@@ -857,8 +858,8 @@ Power
 Signals route on M2 to M7, and M8 and M9 carry power only. The grid has M1
 and M2 rails, M5 and M6 straps over the rows and over every macro (reaching
 the macros' M4 power pins), M7 straps every 10.8 um that carry M6 up to the
-mesh, and an M8 and M9 mesh whose strap pairs repeat every 5.4 um, so three
-straps of each net lie under each bump pad. A via stack straight from M5 to
+mesh, and an M8 and M9 mesh whose strap pairs repeat every 5.4 um, so three or
+four straps of each net lie under each bump pad. A via stack straight from M5 to
 M8 is not used, because its M6 pads break the 640 nm width limit of M6. The
 IR analysis feeds each
 rail only at the SoC's bumps over the block, which are 16 um pads on a 50 um
@@ -881,7 +882,7 @@ Clocks
 Clock        Period  Use
 ===========  ======  ==========================================================
 ``clk``      909 ps  core, every west-edge port, both clock pins of every macro
-``clk_reg``  5 ns    register port, asynchronous to ``clk``, about 150 sinks
+``clk_reg``  5 ns    register port, asynchronous to ``clk``, 80 flops
 ===========  ======  ==========================================================
 
 In ``shift`` both clocks come from one tester clock at 10 ns. Setup and hold

@@ -36,7 +36,7 @@ RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff release ir-map views clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -336,6 +336,15 @@ signoff: finish views
 	  else echo "make signoff: $$target failed and is not pending" >&2; status=1; fi; \
 	done; \
 	exit $$status
+
+# release: the whole flow from an empty build of a clean checkout, every own check, then the sign-off command
+# with the release bars, which fail on any open item; the run renews runs/signoff.csv
+release:
+	@git diff --quiet HEAD && test -z "$$(git status --porcelain --untracked-files=normal)" || \
+	  { echo "release: the checkout has changes; a release builds one commit as committed" >&2; exit 1; }
+	@! grep -q '^[^#[:space:]]' signoff/pending || { echo "release: signoff/pending has open items" >&2; exit 1; }
+	rm -rf $(B)
+	$(MAKE) signoff SIGNOFF_ARGS="--release --record -j $(THREADS)"
 
 # static drop maps of the last sign-off run for its record, as IR_MAP_VDD.png and IR_MAP_VSS.png
 ir-map:

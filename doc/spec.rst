@@ -929,6 +929,13 @@ enable on ``scan_en``:
      - counters
      - a registered event, a counter write, or ``rst``
 
+With ``scan_en`` low, an LQ-record gate is open in the cycles in which
+``rst`` is high and in those whose closing edge writes a row of its group, and
+in no others. A dispatch writes its row in D1 if ``rst`` was low in its D0
+cycle, and again in D4 if ``rst`` was low in its D0 to D3 cycles. An AGU
+address clears its row in A1 if ``rst`` was low in its A0 cycle, whether or
+not the record is in flight.
+
 Port budgets
 ------------
 

@@ -74,6 +74,37 @@ package rfp_ref_pkg;
     return value;
   endfunction
 
+  // clock gates of the LQ record, one for each group of eight rows, with the expected enables and what the monitors saw
+  localparam int LQ_GROUPS = 16;
+  localparam string LQ_GATE_PATH = "u_dispatch.g_group[";
+  int lq_gate_cells = 0;
+  int lq_gate_found [LQ_GROUPS] = '{default: 0};
+  longint lq_gate_checked [LQ_GROUPS] = '{default: 0};
+  longint lq_gate_opened [LQ_GROUPS] = '{default: 0};
+  int lq_gate_errors = 0;
+  bit lq_gate_judging = 0;
+  bit [LQ_GROUPS-1:0] lq_gate_expected = '0;
+  longint lq_gate_cycle = 0;
+
+  // group of an LQ-record gate from the path of its cell, -1 for every other gate
+  function automatic int lq_gate_group(string path);
+    int start;
+    int group;
+    int i;
+    start = -1;
+    for (i = 0; i + LQ_GATE_PATH.len() <= path.len(); i++)
+      if (path.substr(i, i + LQ_GATE_PATH.len() - 1) == LQ_GATE_PATH)
+        start = i + LQ_GATE_PATH.len();
+    if (start < 0)
+      return -1;
+    group = 0;
+    for (i = start; i < path.len() && path[i] inside {["0":"9"]}; i++)
+      group = 10 * group + int'(path[i]) - int'("0");
+    if (i == start || group >= LQ_GROUPS || path.substr(i, i + 13) != "].u_gate.u_icg")
+      return -1;
+    return group;
+  endfunction
+
   class rfp_random;
     longint unsigned state;
 

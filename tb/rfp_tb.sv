@@ -207,6 +207,13 @@ module rfp_tb;
   bit probe_log_on;
   probe_seen_t probe_log [$];
 
+  // rst_n and the groups of the dispatch and AGU lanes at the pins, by cycle modulo 8, for the LQ-record gates
+  bit gate_rst_pin [8];
+  bit [LQ_GROUPS-1:0] gate_dispatch_groups [8];
+  bit [LQ_GROUPS-1:0] gate_agu_groups [8];
+  longint gate_first_cycle;
+  bit gate_monitor_required;
+
   // rate window
   bit window_on;
   longint window_cycles;
@@ -251,6 +258,7 @@ module rfp_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     verbose = $test$plusargs("verbose");
+    gate_monitor_required = $test$plusargs("gate_monitor");
     random = new(longint'(seed) * 1000003 + longint'(test_name.len()));
     idle_random = new(longint'(seed) * 7919 + 17);
     probe_log_on = 0;
@@ -276,6 +284,12 @@ module rfp_tb;
       free_ids.push_back(7'(i));
       id_in_pool[i] = 1;
     end
+    for (int i = 0; i < 8; i++) begin
+      gate_rst_pin[i] = 0;
+      gate_dispatch_groups[i] = '0;
+      gate_agu_groups[i] = '0;
+    end
+    gate_first_cycle = 0;
 
     scan_en = 1'b0;
     scan_in = 16'h0;
@@ -313,6 +327,7 @@ module rfp_tb;
     core_reset_window = 1;
     core_rst_active = 0;
     reg_accept = 1000000000;
+    gate_rst_pin[0] = rst_n;
     first_judged_cycle = core_reset_start + 4;
 
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -364,6 +379,7 @@ module rfp_tb;
     if (!core_reset_window)
       generate_traffic();
     drive_inputs();
+    expect_lq_gates();
     -> cycle_done;
   end
 
@@ -381,6 +397,8 @@ module rfp_tb;
       if (!rtl_checks_on) begin
         $asserton(0, dut);
         rtl_checks_on = 1;
+        lq_gate_judging = 1;
+        gate_first_cycle = cycle;
       end
     end
     if (cycle == core_reset_start + core_reset_length) begin
@@ -499,6 +517,14 @@ module rfp_tb;
     end
     disp_valid = dispatch_valid;
 
+    // idle dispatch lanes and AGU pipes carry fields that the unit must ignore
+    for (int lane = 0; lane < DISPATCH_LANES; lane++) begin
+      if (!dispatch_valid[lane]) begin
+        disp_pc[48*lane +: 48] = 48'(idle_random.next());
+        disp_lqid[7*lane +: 7] = 7'(idle_random.next());
+      end
+    end
+
     for (int p = 0; p < LOAD_PIPES; p++) begin
       longint key;
       key = cycle * 8 + p;
@@ -518,6 +544,12 @@ module rfp_tb;
         agu_addr[48*p +: 48] = 48'(agus[p].addr);
         agu_size[2*p +: 2] = agus[p].size;
         agu_signed[p] = agus[p].is_signed;
+      end
+      else begin
+        agu_lqid[7*p +: 7] = 7'(idle_random.next());
+        agu_addr[48*p +: 48] = 48'(idle_random.next());
+        agu_size[2*p +: 2] = 2'(idle_random.next());
+        agu_signed[p] = idle_random.chance(50);
       end
     end
 
@@ -593,6 +625,66 @@ module rfp_tb;
         if (disp_valid[lane])
           window_lookups++;
   endtask
+
+  // rst follows rst_n at the pins three cycles later, and the first three cycles count as reset
+  function automatic bit rst_during(longint when);
+    return when < RESET_SYNC_EDGES || !gate_rst_pin[(when - RESET_SYNC_EDGES) % 8];
+  endfunction
+
+  // An LQ-record gate opens for rst, for a D1 write or A1 clear of the previous cycle's inputs, and for a D4 write of
+  // a dispatch four cycles back whose D0 to D3 cycles had rst low.
+  function automatic void expect_lq_gates();
+    int slot;
+    bit [LQ_GROUPS-1:0] open;
+    slot = int'(cycle % 8);
+    gate_rst_pin[slot] = (rst_n === 1'b1);
+    gate_dispatch_groups[slot] = '0;
+    gate_agu_groups[slot] = '0;
+    for (int lane = 0; lane < DISPATCH_LANES; lane++)
+      if (disp_valid[lane] === 1'b1)
+        gate_dispatch_groups[slot][disp_lqid[7*lane+3 +: 4]] = 1'b1;
+    for (int p = 0; p < LOAD_PIPES; p++)
+      if (agu_valid[p] === 1'b1)
+        gate_agu_groups[slot][agu_lqid[7*p+3 +: 4]] = 1'b1;
+    open = '0;
+    if (rst_during(cycle))
+      open = '1;
+    if (!rst_during(cycle - 1))
+      open |= gate_dispatch_groups[(cycle - 1) % 8] | gate_agu_groups[(cycle - 1) % 8];
+    if (!rst_during(cycle - 1) && !rst_during(cycle - 2) && !rst_during(cycle - 3) && !rst_during(cycle - 4))
+      open |= gate_dispatch_groups[(cycle - 4) % 8];
+    lq_gate_expected = open;
+    lq_gate_cycle = cycle;
+  endfunction
+
+  // The gate monitors have a file of their own that the bench leaves out. A build that adds it runs with
+  // +gate_monitor, and there each LQ-record gate must be found once and compared at every edge since the first reset.
+  function automatic void check_lq_gates();
+    longint edges;
+    longint opened;
+    edges = cycle - gate_first_cycle;
+    opened = 0;
+    if (lq_gate_cells == 0) begin
+      if (gate_monitor_required)
+        scoreboard.error(cycle, "+gate_monitor given, but no clock-gate cell carries a monitor");
+      else
+        $display("LQ-record gates: no monitor in this build, enables not compared");
+      return;
+    end
+    for (int g = 0; g < LQ_GROUPS; g++) begin
+      opened += lq_gate_opened[g];
+      if (lq_gate_found[g] != 1)
+        scoreboard.error(cycle, $sformatf("%0d clock-gate cells found for LQ-record rows %0d to %0d, expected 1",
+                                          lq_gate_found[g], 8 * g, 8 * g + 7));
+      else if (lq_gate_checked[g] != edges)
+        scoreboard.error(cycle, $sformatf("LQ-record gate of rows %0d to %0d compared at %0d edges of %0d", 8 * g,
+                                          8 * g + 7, lq_gate_checked[g], edges));
+    end
+    if (lq_gate_errors > 0)
+      scoreboard.error(cycle, $sformatf("%0d LQ-record gate enables differ from the specification", lq_gate_errors));
+    $display("LQ-record gates: %0d clock-gate cells, %0d edges, %0d gate openings of %0d", lq_gate_cells, edges,
+             opened, LQ_GROUPS * edges);
+  endfunction
 
   // load-queue IDs
   task automatic return_ids();
@@ -1178,6 +1270,7 @@ module rfp_tb;
 
   task automatic finish_test();
     wait_cycles(4);
+    check_lq_gates();
     $display("summary: %0d errors, %0d failed requirements, %0d cycles", scoreboard.errors, failures, cycle);
     if (scoreboard.errors == 0 && failures == 0)
       $display("BENCH PASS");

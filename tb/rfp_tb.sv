@@ -214,6 +214,9 @@ module rfp_tb;
   longint gate_first_cycle;
   bit gate_monitor_required;
 
+  // last dispatch of each LQ ID at the pins
+  longint lqid_dispatch_cycle [128];
+
   // rate window
   bit window_on;
   longint window_cycles;
@@ -283,6 +286,7 @@ module rfp_tb;
     for (int i = 0; i < 128; i++) begin
       free_ids.push_back(7'(i));
       id_in_pool[i] = 1;
+      lqid_dispatch_cycle[i] = -1000;
     end
     for (int i = 0; i < 8; i++) begin
       gate_rst_pin[i] = 0;
@@ -379,6 +383,7 @@ module rfp_tb;
     if (!core_reset_window)
       generate_traffic();
     drive_inputs();
+    check_agu_distance();
     expect_lq_gates();
     -> cycle_done;
   end
@@ -625,6 +630,23 @@ module rfp_tb;
         if (disp_valid[lane])
           window_lookups++;
   endtask
+
+  // The interface requires every AGU address four or more cycles after the dispatch of its load. A dispatch of the
+  // same LQ ID in the cycle of the AGU address belongs to the next load, which the interface allows.
+  function automatic void check_agu_distance();
+    if (garbage_cycle() || (random_start && cycle < first_judged_cycle - 4))
+      return;
+    for (int p = 0; p < LOAD_PIPES; p++) begin
+      bit [6:0] id;
+      id = agu_lqid[7*p +: 7];
+      if (agu_valid[p] === 1'b1 && cycle - lqid_dispatch_cycle[id] < MIN_DISTANCE)
+        scoreboard.error(cycle, $sformatf("AGU address of LQ ID %0d on pipe %0d only %0d cycles after its dispatch",
+                                          id, p, cycle - lqid_dispatch_cycle[id]));
+    end
+    for (int lane = 0; lane < DISPATCH_LANES; lane++)
+      if (disp_valid[lane] === 1'b1)
+        lqid_dispatch_cycle[disp_lqid[7*lane +: 7]] = cycle;
+  endfunction
 
   // rst follows rst_n at the pins three cycles later, and the first three cycles count as reset
   function automatic bit rst_during(longint when);

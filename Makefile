@@ -36,7 +36,7 @@ RTL = $(wildcard rtl/*.sv)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 PIN_ORDER = $(wildcard doc/pin_order.csv)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff release ir-map views clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad equiv equiv-bad model ci signoff release ir-map views clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -283,6 +283,19 @@ xprop-sim-bad:
 	  $(filter-out %_pkg.sv %/rfp_probe.sv,$(RTL)) $(SIM_DIR)/xprop_bad/rfp_probe.sv
 	@echo "xprop-sim-bad: PASS, the unknown arbiter state was caught"
 
+# every bench run with the clock-gate monitor: each LQ-record gate opens exactly when the specification says
+gate-enable-sim:
+	$(SIM_ENV) scripts/gate_enable_sim.sh $(SIM_DIR)/gate_enable $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
+
+# the same runs must fail on a copy of the RTL whose LQ-record gates stay open
+gate-enable-sim-bad:
+	@mkdir -p $(SIM_DIR)/gate_enable_bad
+	sed 's/(|a1_clear\[GROUP\*g +: GROUP\])/1'"'"'b1/' rtl/rfp_dispatch.sv > $(SIM_DIR)/gate_enable_bad/rfp_dispatch.sv
+	! cmp -s rtl/rfp_dispatch.sv $(SIM_DIR)/gate_enable_bad/rfp_dispatch.sv
+	! $(SIM_ENV) scripts/gate_enable_sim.sh $(SIM_DIR)/gate_enable_bad $(filter %_pkg.sv,$(RTL)) \
+	  $(filter-out %_pkg.sv %/rfp_dispatch.sv,$(RTL)) $(SIM_DIR)/gate_enable_bad/rfp_dispatch.sv
+	@echo "gate-enable-sim-bad: PASS, the gates left open were caught"
+
 # equivalence of the last netlist with the RTL, the placed one until the finish stage writes its own
 EQUIV_STAGE ?= 3_3_place
 EQUIV_NETLIST = $(B)/$(EQUIV_STAGE).v
@@ -311,6 +324,7 @@ endif
 # continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) gate-enable-sim gate-enable-sim-bad
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(B)/3_3_place.def
 	$(MAKE) check
@@ -321,7 +335,7 @@ ci:
 
 # whole sign-off from a clean build: every own check runs, then the sign-off command; an own check that fails
 # must stand in signoff/pending under its target's name. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS = check xprop-sim xprop-sim-bad check-route check-route-bad power-sources layer-rc layer-rc-bad \
+OWN_CHECKS = check xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad check-route check-route-bad power-sources layer-rc layer-rc-bad \
   slack-correlation slack-correlation-bad stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad equiv
 
 signoff: finish views

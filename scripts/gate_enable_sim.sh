@@ -1,0 +1,48 @@
+#!/bin/bash
+# usage: scripts/gate_enable_sim.sh WORK_DIR RTL_FILE...
+# Runs every run of the testbench with the clock-gate monitor bound into the design, so that an LQ-record clock
+# gate that opens in a cycle other than the ones the specification states fails the run. SIMULATE and MODELS come
+# from make; the runs are read from design.json.
+set -uo pipefail
+
+work=$1
+shift
+monitor=tb/rfp_gate_monitor.sv
+bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") || {
+  echo "GATE FAIL the bench files cannot be read from design.json"; exit 1; }
+mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "GATE FAIL design.json lists no bench runs"
+  exit 1
+fi
+for file in $monitor $bench_files "$@" $MODELS; do
+  if [ ! -s "$file" ]; then
+    echo "GATE FAIL $file is missing"
+    exit 1
+  fi
+done
+mkdir -p "$work"
+
+# every run must pass and must have compared the gates
+failed=0
+index=0
+for run in "${runs[@]}"; do
+  log=$work/run_$index.log
+  "$SIMULATE" rtl rfp_tb "$@" $MODELS $bench_files $monitor $run +gate_monitor +period_ns=0.909 > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && grep -q '^LQ-record gates: [0-9]* clock-gate cells' "$log"; then
+    echo "gate-enable: pass $run"
+  else
+    grep -m 3 -E 'ERROR|FAIL' "$log"
+    echo "gate-enable: fail $run, exit status $status, log $log"
+    failed=$((failed + 1))
+  fi
+  index=$((index + 1))
+done
+
+if [ $failed -eq 0 ]; then
+  echo "gate-enable-sim: PASS, ${#runs[@]} runs with the clock-gate monitor"
+  exit 0
+fi
+echo "gate-enable-sim: FAIL, $failed of ${#runs[@]} runs"
+exit 1

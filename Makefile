@@ -3,13 +3,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-DESIGN = rfp
+BLOCK ?= block
+include $(BLOCK)/block.mk
+
 THREADS ?= 8
-ENTRIES ?= 32
 BUILD_ROOT ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SLVT_LIMIT_PCT = 32
 
 B = $(BUILD_ROOT)/$(DESIGN)
 TECH = $(B)/tech
@@ -20,21 +20,21 @@ include tools/tools.mk
 
 # environment of every stage script
 export DESIGN THREADS ENTRIES FLOW_HOME PLATFORM_DIR
+export RTL RESETS MACROS FUNC_SDC SHIFT_SDC PIN_ORDER BLOCK_SETTINGS MACRO_PLACEMENT MARGINS LAYER_RC EMPTY_CELLS
 export BUILD = $(BUILD_ROOT)
 export TECH_DIR = $(TECH)
-export SDC = constraints/func.sdc
-export FUNC_SDC = constraints/func.sdc
-export SHIFT_SDC = constraints/shift.sdc
+export SDC = $(FUNC_SDC)
 
 PNR_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail route_eco finish
 STAGE_SCRIPTS = $(addprefix flow/,$(addsuffix .tcl,$(PNR_STAGES)))
 MACRO_LIB_SCRIPT = flow/macro_lib.tcl
 FLOOR_CHECK = scripts/check_floorplan.tcl
-FLOW_OWN = flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) flow/pin_order.tcl flow/image.tcl flow/views.tcl $(FLOOR_CHECK)
+FLOW_OWN = flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) flow/image.tcl flow/views.tcl $(FLOOR_CHECK)
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) $(FLOW_OWN),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
-RTL = $(wildcard rtl/*.sv)
-CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
-PIN_ORDER = $(wildcard doc/pin_order.csv)
+CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC)
+
+# block files that every session of the place-and-route program reads through flow/common.tcl
+BLOCK_SHARED = $(BLOCK_SETTINGS) $(LAYER_RC)
 
 .PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views clean FORCE
 all: finish
@@ -49,7 +49,7 @@ endef
 
 # technology set-up
 $(STAMPS)/tech.in: FORCE
-	$(call input_hash,flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) $(RTL) $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*,$(PLATFORM_DIR))
+	$(call input_hash,flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) $(RTL) $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*,$(PLATFORM_DIR) MACROS=$(MACROS))
 
 $(STAMPS)/tech.ok: $(STAMPS)/tech.in
 	@mkdir -p $(LOGS)
@@ -61,7 +61,7 @@ tech: $(STAMPS)/tech.ok
 
 # synthesis
 $(STAMPS)/synth.in: $(STAMPS)/tech.ok FORCE
-	$(call input_hash,$(SYNTH_SCRIPT) $(RTL) constraints/func.sdc $(TECH)/*,ENTRIES=$(ENTRIES) THREADS=$(THREADS) $(SYNTH_VERSION))
+	$(call input_hash,$(SYNTH_SCRIPT) $(RTL) $(FUNC_SDC) $(TECH)/*,DESIGN=$(DESIGN) RESETS=$(RESETS) ENTRIES=$(ENTRIES) THREADS=$(THREADS) $(SYNTH_VERSION))
 
 $(STAMPS)/synth.ok: $(STAMPS)/synth.in
 	@mkdir -p $(LOGS)
@@ -72,10 +72,11 @@ $(STAMPS)/synth.ok: $(STAMPS)/synth.in
 
 synth: $(STAMPS)/synth.ok
 
-# place-and-route stages: name, script, previous stamp, previous checkpoint, outputs, extra inputs
+# place-and-route stages: name, script, previous stamp, previous checkpoint, outputs, extra inputs such as the
+# block files that only some stages read
 define pnr_stage
 $(STAMPS)/$(1).in: $(3) FORCE
-	$$(call input_hash,flow/$(1).tcl $(FLOW_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(4) $(6),THREADS=$(THREADS) $(PNR_VERSION))
+	$$(call input_hash,flow/$(1).tcl $(FLOW_SHARED) $(BLOCK_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(4) $(6),MACROS=$(MACROS) THREADS=$(THREADS) $(PNR_VERSION))
 
 $(STAMPS)/$(1).ok: $(STAMPS)/$(1).in
 	@mkdir -p $(LOGS)
@@ -85,22 +86,22 @@ $(STAMPS)/$(1).ok: $(STAMPS)/$(1).in
 	touch $$@
 endef
 
-$(eval $(call pnr_stage,floorplan,2_1_floorplan,$(STAMPS)/synth.ok,$(B)/1_synth.v,$(B)/2_1_floorplan.odb,$(PIN_ORDER)))
+$(eval $(call pnr_stage,floorplan,2_1_floorplan,$(STAMPS)/synth.ok,$(B)/1_synth.v,$(B)/2_1_floorplan.odb,$(PIN_ORDER) $(MACRO_PLACEMENT)))
 $(eval $(call pnr_stage,pdn,2_2_pdn,$(STAMPS)/floorplan.ok,$(B)/2_1_floorplan.odb,$(B)/2_2_pdn.odb,))
 $(eval $(call pnr_stage,scan_swap,2_3_scan,$(STAMPS)/pdn.ok,$(B)/2_2_pdn.odb,$(B)/2_3_scan.odb,))
 $(eval $(call pnr_stage,place_global,3_1_gpl,$(STAMPS)/scan_swap.ok,$(B)/2_3_scan.odb,$(B)/3_1_gpl.odb,))
 $(eval $(call pnr_stage,scan_stitch,3_2_stitch,$(STAMPS)/place_global.ok,$(B)/3_1_gpl.odb,$(B)/3_2_stitch.odb,))
-$(eval $(call pnr_stage,place_detail,3_3_place,$(STAMPS)/scan_stitch.ok,$(B)/3_2_stitch.odb,$(B)/3_3_place.odb $(B)/3_3_place.def,))
-$(eval $(call pnr_stage,cts,4_cts,$(STAMPS)/place_detail.ok,$(B)/3_3_place.odb,$(B)/4_cts.odb,))
-$(eval $(call pnr_stage,route_global,5_1_grt,$(STAMPS)/cts.ok,$(B)/4_cts.odb,$(B)/5_1_grt.odb,))
+$(eval $(call pnr_stage,place_detail,3_3_place,$(STAMPS)/scan_stitch.ok,$(B)/3_2_stitch.odb,$(B)/3_3_place.odb $(B)/3_3_place.def,$(MARGINS)))
+$(eval $(call pnr_stage,cts,4_cts,$(STAMPS)/place_detail.ok,$(B)/3_3_place.odb,$(B)/4_cts.odb,$(MARGINS)))
+$(eval $(call pnr_stage,route_global,5_1_grt,$(STAMPS)/cts.ok,$(B)/4_cts.odb,$(B)/5_1_grt.odb,$(MARGINS)))
 $(eval $(call pnr_stage,route_detail,5_2_route,$(STAMPS)/route_global.ok,$(B)/5_1_grt.odb,$(B)/5_2_route.odb,))
-$(eval $(call pnr_stage,route_eco,5_3_eco,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/5_3_eco.odb,$(ROUTE_REPAIR_HOOK)))
+$(eval $(call pnr_stage,route_eco,5_3_eco,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/5_3_eco.odb,$(ROUTE_REPAIR_HOOK) $(MARGINS)))
 $(eval $(call pnr_stage,finish,6_final,$(STAMPS)/route_eco.ok,$(B)/5_3_eco.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v,))
 
 # layout merged with the cells' GDS by KLayout
 GDS_SCRIPT = flow/merge_gds.py
 $(STAMPS)/gds.in: $(STAMPS)/finish.ok FORCE
-	$(call input_hash,$(GDS_SCRIPT) $(B)/6_final.def $(PLATFORM_DIR)/gds/*,)
+	$(call input_hash,$(GDS_SCRIPT) $(B)/6_final.def $(PLATFORM_DIR)/gds/*,EMPTY_CELLS=$(EMPTY_CELLS))
 
 $(STAMPS)/gds.ok: $(STAMPS)/gds.in
 	rm -f $(B)/6_final.gds
@@ -111,7 +112,7 @@ $(STAMPS)/gds.ok: $(STAMPS)/gds.in
 # hand-off views: abstract, Liberty and SPEF for each corner, the functional constraints, netlist and GDS; each
 # corner in a session of its own
 $(STAMPS)/views.in: $(STAMPS)/gds.ok FORCE
-	$(call input_hash,flow/views.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(B)/6_final.odb $(B)/6_final.gds,THREADS=$(THREADS) $(PNR_VERSION))
+	$(call input_hash,flow/views.tcl $(FLOW_SHARED) $(BLOCK_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(B)/6_final.odb $(B)/6_final.gds,MACROS=$(MACROS) THREADS=$(THREADS) $(PNR_VERSION))
 
 $(STAMPS)/views.ok: $(STAMPS)/views.in
 	rm -rf $(B)/views
@@ -164,13 +165,14 @@ check-floorplan: $(STAMPS)/place_detail.ok
 
 # the check must fail on a pin order with two pins swapped
 check-floorplan-bad: $(STAMPS)/place_detail.ok
-	! STAGE=check PIN_ORDER=tests/cases/pin_order_swapped.csv $(PNR) $(FLOOR_CHECK) > $(LOGS)/check_floorplan_bad.log 2>&1
+	! STAGE=check PIN_ORDER=$(PIN_ORDER_BAD) $(PNR) $(FLOOR_CHECK) > $(LOGS)/check_floorplan_bad.log 2>&1
 	@grep -i fail $(LOGS)/check_floorplan_bad.log | head -5
 
 # the committed pin order equals the generated one
 check-pin-order:
-	tclsh flow/pin_order.tcl $(B)/pin_order.csv
-	cmp doc/pin_order.csv $(B)/pin_order.csv
+	@mkdir -p $(B)
+	tclsh $(PIN_ORDER_SCRIPT) $(B)/pin_order.csv
+	cmp $(PIN_ORDER) $(B)/pin_order.csv
 
 # the routed design: no router or antenna violation, no unrouted net and no negative slack on extracted wires
 # that the pending list does not hold, then the floorplan, scan and threshold checks again
@@ -186,14 +188,14 @@ check-route-bad:
 	@grep FAIL $(LOGS)/check_route_bad.log
 
 # unit rc of every signal layer against extraction of the final routing (requirement 5); layer-rc-write makes
-# flow/layer_rc.tcl from the same fit
+# the block's layer values ($(LAYER_RC)) from the same fit
 ROUTED = STAGE=routed INPUT=$(B)/5_3_eco.odb
 
 layer-rc: $(STAMPS)/route_eco.ok
 	$(ROUTED) $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc.log
 
 layer-rc-write: $(STAMPS)/route_eco.ok
-	$(ROUTED) LAYER_RC_WRITE=flow/layer_rc.tcl $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc_write.log
+	$(ROUTED) LAYER_RC_WRITE=$(LAYER_RC) $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc_write.log
 
 # the check must fail on an M4 capacitance 10% over the fit
 layer-rc-bad: $(STAMPS)/route_eco.ok
@@ -230,7 +232,7 @@ stage-drift-bad: stage-drift-slacks
 SCAN_NETLIST ?= $(B)/3_3_place.v
 SCAN_CHAINS = $(B)/reports/scan_chains.txt
 SIM_DIR = $(B)/sim
-SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)"
+SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)" SCAN_BENCH=$(SCAN_BENCH) XPROP_BENCH=$(XPROP_BENCH)
 
 $(B)/3_3_place.v: $(STAMPS)/place_detail.ok scripts/write_netlist.tcl
 	INPUT=$(B)/3_3_place.odb OUTPUT=$@ $(PNR) scripts/write_netlist.tcl > $(LOGS)/3_3_netlist.log 2>&1
@@ -251,14 +253,15 @@ scan-sim-bad: $(SCAN_NETLIST)
 xprop-sim:
 	$(SIM_ENV) scripts/xprop_sim.sh $(SIM_DIR)/xprop ENTRIES=$(ENTRIES) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 
-# the same simulation must fail on a copy of the RTL whose probe arbiter has no reset
+# the same simulation must fail on a copy of the RTL in which the block's edit takes a reset away
+XPROP_BAD_COPY = $(SIM_DIR)/xprop_bad/$(notdir $(XPROP_BAD_FILE))
 xprop-sim-bad:
 	@mkdir -p $(SIM_DIR)/xprop_bad
-	sed 's/turn <= 1.b0;/turn <= turn;/' rtl/rfp_probe.sv > $(SIM_DIR)/xprop_bad/rfp_probe.sv
-	! cmp -s rtl/rfp_probe.sv $(SIM_DIR)/xprop_bad/rfp_probe.sv
+	sed '$(XPROP_BAD_EDIT)' $(XPROP_BAD_FILE) > $(XPROP_BAD_COPY)
+	! cmp -s $(XPROP_BAD_FILE) $(XPROP_BAD_COPY)
 	! $(SIM_ENV) scripts/xprop_sim.sh $(SIM_DIR)/xprop_bad ENTRIES=$(ENTRIES) $(filter %_pkg.sv,$(RTL)) \
-	  $(filter-out %_pkg.sv %/rfp_probe.sv,$(RTL)) $(SIM_DIR)/xprop_bad/rfp_probe.sv
-	@echo "xprop-sim-bad: PASS, the unknown arbiter state was caught"
+	  $(filter-out %_pkg.sv $(XPROP_BAD_FILE),$(RTL)) $(XPROP_BAD_COPY)
+	@echo "xprop-sim-bad: PASS, the unknown state was caught"
 
 # equivalence of the last netlist with the RTL, the placed one until the finish stage writes its own
 EQUIV_STAGE ?= 3_3_place
@@ -271,7 +274,7 @@ equiv: $(EQUIV_NETLIST)
 # the same check must report a difference for a copy in which the buffer of one output bit is an inverter
 equiv-bad: $(EQUIV_NETLIST)
 	@mkdir -p $(B)/equiv_bad
-	tclsh tests/equiv/break_gate.tcl $(EQUIV_NETLIST) 'cmpl_valid[0]' $(B)/equiv_bad/netlist.v
+	tclsh tests/equiv/break_gate.tcl $(EQUIV_NETLIST) '$(EQUIV_BAD_OUTPUT)' $(B)/equiv_bad/netlist.v
 	status=0; EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_CHECK) $(B)/equiv_bad/netlist.v $(B)/equiv_bad || status=$$?; \
 	  test $$status -eq 1 || { echo "equiv-bad: FAIL, the changed gate was not reported as a difference" >&2; exit 1; }
 	@echo "equiv-bad: PASS, the changed gate was reported"

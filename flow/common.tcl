@@ -1,4 +1,4 @@
-set design rfp
+set design $::env(DESIGN)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set level_dir $build/$design
 set report_dir $level_dir/reports
@@ -8,6 +8,17 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 file mkdir $report_dir
 set_thread_count $threads
+
+# the block's own files, which its block.mk names
+foreach {variable name} {settings_file BLOCK_SETTINGS layer_rc_file LAYER_RC margins_file MARGINS
+    pin_order_file PIN_ORDER macro_placement_file MACRO_PLACEMENT} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    error "$name names no file; the block's block.mk sets it"
+  }
+  set $variable $::env($name)
+}
+set macro_masters [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : {}}]
+source $settings_file
 
 # libraries
 # the technology set-up lists them in its folder; before it has run, the kit's own files stand in
@@ -24,7 +35,9 @@ if {[file exists $tech_dir/lef.txt]} {
   foreach vt {L R SL} {
     lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  lappend lef_files $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef
+  foreach macro $macro_masters {
+    lappend lef_files $platform/lef/$macro.lef
+  }
 }
 proc corner_libs {corner kit_tag} {
   if {[file exists $::tech_dir/${corner}_libs.txt]} {
@@ -39,7 +52,9 @@ proc corner_libs {corner kit_tag} {
       $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_tag}_nldm_220123.lib \
       $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_tag}_nldm_211120.lib.gz
   }
-  lappend files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
+  foreach macro $::macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
   return $files
 }
 
@@ -109,7 +124,7 @@ switch -- [file extension $input] {
 source $platform/setRC.tcl
 
 # the layer values fitted to extraction of this block replace the kit's
-source flow/layer_rc.tcl
+source $layer_rc_file
 
 # the kit gives M8 and M9 no resistance, which stops the supply drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -131,14 +146,14 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
 }
 
 # scan enable in the flow
-# Both modes hold scan_en by case analysis, which leaves its buffer tree without slews, so no repair would see
-# a slow leaf there. The flow frees it after reading the constraints; sign-off holds it again.
+# Both modes hold the scan enable by case analysis, which leaves its buffer tree without slews, so no repair would
+# see a slow leaf there. The flow frees it after reading the constraints; sign-off holds it again.
 proc free_scan_enable {modes} {
   foreach mode $modes {
     if {$mode ne ""} {
       set_mode $mode
     }
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports $::scan_enable_port]
   }
   if {[lindex $modes 0] ne ""} {
     set_mode [lindex $modes 0]

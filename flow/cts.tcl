@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/margins.tcl
+source $margins_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -138,25 +138,25 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# clk_reg root delay
-# In shift both trees take one tester clock, so the small clk_reg tree is delayed at its root by a chain of
-# tree buffers until its mean arrival meets that of clk. Cells of the same kind as the tree keep the two
-# matched at the fast corner as well.
-set register_port_net [[$block findBTerm clk_reg] getNet]
+# register-port clock root delay
+# In shift both trees take one tester clock, so the small register-port tree is delayed at its root by a chain
+# of tree buffers until its mean arrival meets that of the core clock. Cells of the same kind as the tree keep
+# the two matched at the fast corner as well.
+set register_port_net [[$block findBTerm $register_port_clock] getNet]
 lassign [center [[lindex [$register_port_net getBTerms] 0] getBBox]] port_x port_y
 set delay_master [lindex $tree_cells 0]
-set target [mean_clock_arrival clk func_slow]
-set start [mean_clock_arrival clk_reg func_slow]
+set target [mean_clock_arrival $core_clock func_slow]
+set start [mean_clock_arrival $register_port_clock func_slow]
 set chain {}
 while {[llength $chain] < 40} {
-  set reached [mean_clock_arrival clk_reg func_slow]
+  set reached [mean_clock_arrival $register_port_clock func_slow]
   set step [expr {[llength $chain] > 0 ? ($reached - $start) / [llength $chain] : 0}]
   if {$reached + $step / 2 >= $target} {
     break
   }
   lappend chain [insert_buffer -buffer_cell $delay_master -net [$register_port_net getName] \
     -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu - 2.0}]] \
-    -buffer_name clk_reg_delay -net_name clk_reg_delay]
+    -buffer_name ${register_port_clock}_delay -net_name ${register_port_clock}_delay]
   estimate_parasitics -placement
 }
 if {[llength $chain] > 0} {
@@ -237,9 +237,9 @@ proc port_registers {} {
 }
 
 set handle [open $report_dir/cts_clock.txt w]
-puts $handle "clk_reg root delay: [llength $chain] x $delay_master"
+puts $handle "$register_port_clock root delay: [llength $chain] x $delay_master"
 set ports [port_registers]
-foreach clock {clk clk_reg} {
+foreach clock [list $core_clock $register_port_clock] {
   set sinks [::clock_arrival::sinks $clock]
   foreach scene {func_slow func_fast} {
     set arrivals [dict get $sinks $scene]

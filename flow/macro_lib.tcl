@@ -1,8 +1,9 @@
 #!/usr/bin/env tclsh
 
-# The register-file Liberty charges energy on every clock edge and a fixed leakage, while sign-off adds its own
-# power figure for each macro instance. The copies written here carry no internal_power group and zero leakage,
-# so that figure is the only macro power counted. Timing and area are left as they are.
+# The kit's register-file Liberty charges energy on every clock edge and a fixed leakage, while sign-off adds its
+# own power figure for each macro instance. The copies of the block's macros (MACROS) written here carry no
+# internal_power group and zero leakage, so that figure is the only macro power counted. Timing and area are
+# left as they are.
 
 if {[llength $argv] != 1} {
   puts stderr "usage: tclsh flow/macro_lib.tcl OUT_DIR"
@@ -12,7 +13,7 @@ set out_dir [lindex $argv 0]
 file mkdir $out_dir
 set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro $::env(MACROS) {
   set in [open [file join $lib_dir $macro.lib] r]
   set lines [split [read $in] "\n"]
   close $in

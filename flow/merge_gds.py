@@ -4,7 +4,7 @@ import sys
 
 import pya
 
-design = os.environ.get("DESIGN", "rfp")
+design = os.environ["DESIGN"]
 build = os.environ.get("BUILD", "build")
 platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
 level_dir = os.path.join(build, design)
@@ -12,8 +12,8 @@ tech_dir = os.environ.get("TECH_DIR", os.path.join(level_dir, "tech"))
 def_file = os.path.join(level_dir, "6_final.def")
 gds_file = os.path.join(level_dir, "6_final.gds")
 
-# the register files have no layout in the kit and stay empty cells
-allow_empty = ["fake*"]
+# cells without a layout in the kit, such as the block's register files, stay empty
+allow_empty = os.environ.get("EMPTY_CELLS", "").split()
 
 
 def fail(text):

@@ -31,8 +31,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros
 # the core straps on M5 pass over each macro and drop onto its M4 supply pins
-define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE -halo 1.08
-add_pdn_connect -grid macros -layers {M4 M5}
+if {[llength $macro_masters] > 0} {
+  define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo 1.08
+  add_pdn_connect -grid macros -layers {M4 M5}
+}
 
 pdngen
 check_power_grid -net VDD

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/margins.tcl
+source $margins_file
 read_sdc $func_sdc
 free_scan_enable {""}
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/margins.tcl
+source $margins_file
 
 set block [ord::get_db_block]
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]

@@ -2,11 +2,11 @@ source flow/common.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set chain_count 16
+set chain_count $scan_chains
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -48,7 +48,7 @@ set clock_of_net [dict create]
 
 # flops by domain
 # a synchronizer stage either sits in a synchronizer instance or takes D straight from another domain
-set flops {clk {} clk_reg {}}
+set flops [dict create $core_clock {} $register_port_clock {}]
 set location [dict create]
 set synchronizer [dict create]
 foreach inst [$block getInsts] {
@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     dict set synchronizer $inst 1
   }
 }
-foreach inst [concat [dict get $flops clk] [dict get $flops clk_reg]] {
+foreach inst [concat [dict get $flops $core_clock] [dict get $flops $register_port_clock]] {
   set net [[$inst findITerm D] getNet]
   while {$net ne "NULL"} {
     set driver [driver_of $net]
@@ -94,8 +94,8 @@ proc sorted_by {axis insts {order -increasing}} {
 }
 
 # chain lengths differ by one flop at most; the register-port flops end the chain whose strip lies nearest them
-set core_flops [sorted_by 0 [dict get $flops clk]]
-set reg_flops [dict get $flops clk_reg]
+set core_flops [sorted_by 0 [dict get $flops $core_clock]]
+set reg_flops [dict get $flops $register_port_clock]
 set total [expr {[llength $core_flops] + [llength $reg_flops]}]
 set reg_x 0
 foreach inst $reg_flops {
@@ -188,13 +188,13 @@ proc place_near {inst other} {
 set handle [open $report_dir/scan_chains.txt w]
 set chain 0
 foreach order $chains {
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_port [$block findBTerm "$scan_in_port\[$chain\]"]
   set previous [$in_port getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
     $in_port connect $previous
   }
-  puts $handle "chain $chain length [llength $order] scan_in\[$chain\] scan_out\[$chain\]"
+  puts $handle "chain $chain length [llength $order] $scan_in_port\[$chain\] $scan_out_port\[$chain\]"
   set position 0
   foreach inst $order {
     if {$chain == $reg_chain && $position == $core_part} {
@@ -215,7 +215,7 @@ foreach order $chains {
   }
 
   # scan_out is low outside shift
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {
     $out_port disconnect

@@ -2,9 +2,9 @@ source flow/common.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 if {$scan_enable eq "NULL"} {
-  error "scan_en has no net"
+  error "$scan_enable_port has no net"
 }
 
 # every flop becomes the scan flop of the same drive

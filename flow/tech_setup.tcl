@@ -31,8 +31,16 @@ proc read_text {path} {
 }
 
 set platform_dir [env_or PLATFORM_DIR [file join [env_or FLOW_HOME /opt/orfs/flow] platforms asap7]]
-set tech_dir [env_or TECH_DIR [file join [env_or BUILD build] rfp tech]]
-set rtl_dir [env_or RTL_DIR rtl]
+set design [env_or DESIGN ""]
+if {$design eq ""} {
+  fail "DESIGN is not set; the block's block.mk sets it"
+}
+set tech_dir [env_or TECH_DIR [file join [env_or BUILD build] $design tech]]
+set rtl_files [env_or RTL ""]
+if {![llength $rtl_files]} {
+  fail "RTL names no files; the block's block.mk sets it"
+}
+set macros [env_or MACROS ""]
 set lib_dir [file join $platform_dir lib NLDM]
 set lef_dir [file join $platform_dir lef]
 file mkdir $tech_dir
@@ -69,7 +77,7 @@ set lef_files [list [file join $lef_dir asap7_tech_1x_201209.lef]]
 foreach vt {L SL R} {
   lappend lef_files [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
 }
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro $macros {
   lappend lef_files [file join $lef_dir $macro.lef]
 }
 foreach file $lef_files {
@@ -105,7 +113,7 @@ proc require {names} {
 
 # clock gate that the wrapper instantiates
 set instantiated {}
-foreach file [glob -nocomplain -directory $rtl_dir *.sv] {
+foreach file $rtl_files {
   foreach name [regexp -all -inline {\mICG\w+_ASAP7_75t_\w+} [read_text $file]] {
     lappend instantiated $name
   }
@@ -113,8 +121,7 @@ foreach file [glob -nocomplain -directory $rtl_dir *.sv] {
 set instantiated [require [lsort -unique $instantiated]]
 
 # don't use, every stage
-# fractional drives crowd the M1 pins and were barred by the platform to ease routing; the west edge is the
-# most crowded part of this block
+# fractional drives crowd the M1 pins and were barred by the platform to ease routing
 set dont_use [expand {*x1p*_ASAP7* *xp*_ASAP7*}]
 
 # Q-output flop without a scan twin (SDFH has QN only)
@@ -159,16 +166,16 @@ write_list fill_cells.txt [require {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER
 # well taps
 write_list tap_cells.txt [require TAPCELL_ASAP7_75t_L]
 
-# register-file liberty without internal power
+# macro liberty without internal power
 set macro_script [env_or MACRO_LIB_SCRIPT flow/macro_lib.tcl]
 if {![file isfile $macro_script]} {
-  fail "$macro_script is missing, so the register-file Liberty copies cannot be made"
+  fail "$macro_script is missing, so the macro Liberty copies cannot be made"
 }
 if {[catch {exec tclsh $macro_script $tech_dir >@ stdout 2>@ stderr} message]} {
   fail "$macro_script failed: $message"
 }
 set macro_libs {}
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro $macros {
   set file [file join $tech_dir $macro.lib]
   if {![file isfile $file]} {
     fail "$macro_script wrote no $file"
@@ -176,7 +183,7 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   lappend macro_libs $file
 }
 
-# corner lists, register files last because their Liberty is in ns
+# corner lists, macros last because the register files' Liberty is in ns
 write_list slow_libs.txt [concat $lib_files(SS) $macro_libs]
 write_list fast_libs.txt [concat $lib_files(FF) $macro_libs]
 

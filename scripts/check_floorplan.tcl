@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-set pin_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "doc/pin_order.csv"}]
+set pin_file $pin_order_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,8 +41,8 @@ puts "checking [file tail $input] ([expr {$is_placed ? "placed" : "before placem
 # outline
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-verdict [expr {abs($die_height / $die_width - 2.0) < 0.02}] \
-  [format "outline %.2f x %.2f um is 2:1, tall" $die_width $die_height]
+verdict [expr {abs($die_height / $die_width - $aspect_ratio) < 0.02}] \
+  [format "outline %.2f x %.2f um is %g:1, tall" $die_width $die_height $aspect_ratio]
 
 # frozen outline: the die area goal of the limits file
 set limits_file signoff/$::env(DESIGN).limits.toml
@@ -78,14 +78,15 @@ if {$recorded eq "NULL"} {
       [format "recorded starting cell area %.1f um2 matches the cells, %.1f um2" [$recorded getValue] $cell_area]
   }
   set utilization [expr {100.0 * ([$recorded getValue] + $macro_area) / $core_area}]
-  verdict [expr {abs($utilization - 62.0) <= 2.0}] [format "starting utilization %.1f%% within 62 +- 2" $utilization]
+  verdict [expr {abs($utilization - $start_utilization) <= 2.0}] \
+    [format "starting utilization %.1f%% within %g +- 2" $utilization $start_utilization]
 }
 if {$is_placed} {
   puts [format "note: utilization after placement %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
 
 # macros
-verdict [expr {[llength $macros] == 18}] "[llength $macros] macros, 18 expected"
+verdict [expr {[llength $macros] == $macro_count}] "[llength $macros] macros, $macro_count expected"
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -237,7 +238,7 @@ proc next_stages {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list lockup $inst]
-      } elseif {[string match AND2* $master] && [string match "scan_out*" [source_port_below [[$inst findITerm Y] getNet]]]} {
+      } elseif {[string match AND2* $master] && [string match "$::scan_out_port*" [source_port_below [[$inst findITerm Y] getNet]]]} {
         lappend found [list gate $inst]
       } elseif {[buffer_like $master]} {
         set output [$inst findITerm Y]
@@ -247,7 +248,7 @@ proc next_stages {net} {
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[string match "scan_out*" [$bterm getName]]} {
+      if {[string match "$::scan_out_port*" [$bterm getName]]} {
         lappend found [list port $bterm]
       }
     }
@@ -324,13 +325,13 @@ foreach inst $scan_flops {
 if {!$is_placed && !$stitched} {
   puts "note: chains are stitched after global placement, so they are checked on the placed design"
 } else {
-  set chain_count [llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] {scan_in*}]]
+  set chain_count [llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] "$scan_in_port*"]]
   set on_chain [dict create]
   set lengths {}
   set reg_chains {}
   set chain_faults {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
     set length 0
     set domain ""
     set latched 0
@@ -355,7 +356,7 @@ if {!$is_placed && !$stitched} {
         if {$domain ne "" && $flop_domain ne $domain && !$latched} {
           lappend chain_faults "chain $chain passes from $domain to $flop_domain without a lock-up latch"
         }
-        if {$flop_domain eq "clk_reg" && $chain ni $reg_chains} {
+        if {$flop_domain eq $register_port_clock && $chain ni $reg_chains} {
           lappend reg_chains $chain
         }
         set domain $flop_domain
@@ -367,15 +368,15 @@ if {!$is_placed && !$stitched} {
         set net [[$object findITerm Q] getNet]
       } elseif {$kind eq "gate"} {
         set out [next_stages [[$object findITerm Y] getNet]]
-        set enable_ok [expr {[source_port [[$object findITerm A] getNet]] eq "scan_en"}]
-        set port_ok [expr {[llength $out] == 1 && [lindex $out 0 0] eq "port" && [[lindex $out 0 1] getName] eq "scan_out\[$chain\]"}]
+        set enable_ok [expr {[source_port [[$object findITerm A] getNet]] eq $scan_enable_port}]
+        set port_ok [expr {[llength $out] == 1 && [lindex $out 0 0] eq "port" && [[lindex $out 0 1] getName] eq "$scan_out_port\[$chain\]"}]
         if {!$enable_ok || !$port_ok} {
-          lappend chain_faults "chain $chain does not end in scan_out\[$chain\] through an AND with scan_en"
+          lappend chain_faults "chain $chain does not end in $scan_out_port\[$chain\] through an AND with $scan_enable_port"
         }
         set ended 1
         break
       } else {
-        lappend chain_faults "chain $chain reaches [$object getName] without the AND with scan_en"
+        lappend chain_faults "chain $chain reaches [$object getName] without the AND with $scan_enable_port"
         break
       }
     }
@@ -386,14 +387,14 @@ if {!$is_placed && !$stitched} {
   }
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
-  verdict [expr {$chain_count == 16}] "$chain_count scan chains, 16 expected"
+  verdict [expr {$chain_count == $scan_chains}] "$chain_count scan chains, $scan_chains expected"
   verdict [expr {[llength $chain_faults] == 0}] "chains are whole, with lock-up latches and gated outputs ([llength $chain_faults] faults)"
   foreach fault [lrange $chain_faults 0 9] {
     puts "  $fault"
   }
   verdict [expr {$longest - $shortest <= 1}] "chain lengths $shortest to $longest balanced within one flop"
   verdict [expr {[dict size $on_chain] == [llength $scan_flops]}] "[dict size $on_chain] of [llength $scan_flops] scan flops on a chain"
-  verdict [expr {[llength $reg_chains] == 1}] "clk_reg flops on one chain ([llength $reg_chains] chains hold them)"
+  verdict [expr {[llength $reg_chains] == 1}] "$register_port_clock flops on one chain ([llength $reg_chains] chains hold them)"
 }
 
 puts [expr {$failures == 0 ? "floorplan and scan check passed" : "floorplan and scan check: $failures failures"}]

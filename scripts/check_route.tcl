@@ -3,10 +3,11 @@
 # unless the pending list holds the sign-off item that covers it.
 
 lassign $argv summary_file pending_file
-if {$summary_file eq "" || $pending_file eq ""} {
-  puts stderr "usage: tclsh scripts/check_route.tcl ECO_TIMING.txt PENDING"
+if {$summary_file eq "" || $pending_file eq "" || ![info exists ::env(DESIGN)]} {
+  puts stderr "usage: DESIGN=NAME tclsh scripts/check_route.tcl ECO_TIMING.txt PENDING"
   exit 2
 }
+set design $::env(DESIGN)
 if {![file isfile $summary_file]} {
   puts stderr "check_route: $summary_file is missing, so the routed design is unchecked"
   exit 1
@@ -68,9 +69,9 @@ foreach name {{router violations} {antenna violations} {unrouted nets}} {
 # each count or slack maps to the sign-off item that would fail with it
 set failed 0
 set items [dict create \
-  {router violations} rfp:routing:rules/* \
-  {antenna violations} rfp:antenna:* \
-  {unrouted nets} rfp:routing:opens]
+  {router violations} $design:routing:rules/* \
+  {antenna violations} $design:antenna:* \
+  {unrouted nets} $design:routing:opens]
 dict for {name item} $items {
   set count [dict get $counts $name]
   if {$count == 0} {
@@ -84,8 +85,8 @@ dict for {name item} $items {
 }
 dict for {check value} $slack {
   if {$value != "INF" && $value < 0} {
-    if {[listed rfp:slack:$check]} {
-      puts "check_route: $check slack $value ps, pending as rfp:slack:$check"
+    if {[listed $design:slack:$check]} {
+      puts "check_route: $check slack $value ps, pending as $design:slack:$check"
     } else {
       puts "check_route: FAIL, $check slack $value ps"
       incr failed

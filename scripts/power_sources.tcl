@@ -1,16 +1,17 @@
 # usage: tclsh scripts/power_sources.tcl FINAL.def OUTPUT.toml
 
 lassign $argv def_file output_file
-if {$def_file eq "" || $output_file eq ""} {
-  puts stderr "usage: tclsh scripts/power_sources.tcl FINAL.def OUTPUT.toml"
+if {$def_file eq "" || $output_file eq "" || ![info exists ::env(BLOCK_SETTINGS)]} {
+  puts stderr "usage: BLOCK_SETTINGS=FILE tclsh scripts/power_sources.tcl FINAL.def OUTPUT.toml"
   exit 2
 }
 
 # bump array of the chip over the block
-# 16 um pads on a 50 um pitch, the VDD array centred on the block and VSS offset from it by half a pitch in
-# both directions; only pads that lie wholly over the die count
-set pad_size 16.0
-set pad_pitch 50.0
+# pads of the block's size and pitch, the VDD array centred on the block and VSS offset from it by half a pitch
+# in both directions; only pads that lie wholly over the die count
+source $::env(BLOCK_SETTINGS)
+set pad_size $bump_size
+set pad_pitch $bump_pitch
 set nets {VDD VSS}
 set strap_layer M9
 

@@ -1,12 +1,12 @@
 #!/bin/bash
 # usage: scripts/scan_sim.sh NETLIST CHAIN_LIST WORK_DIR
-# SIMULATE, PLATFORM_DIR and MODELS come from make.
+# SIMULATE, PLATFORM_DIR, MODELS and SCAN_BENCH come from make.
 set -uo pipefail
 
 netlist=$1
 chains=$2
 work=$3
-bench=tests/scan/scan_shift_tb.sv
+bench=${SCAN_BENCH:-}
 log=$work/scan_sim.log
 
 for file in "$netlist" "$chains" "$bench" $MODELS; do

@@ -1,9 +1,8 @@
 # one session for each database, and the routed session matches the endpoints by name and judges the margins
-# MARGINS and CHECK_NAME give the bad case its own margins file and table
+# MARGINS and CHECK_NAME give the bad case its own margins file and table, in place of the block's
 source flow/common.tcl
 
 set check_name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "stage_drift"}]
-set margins_file [expr {[info exists ::env(MARGINS)] ? $::env(MARGINS) : "flow/margins.tcl"}]
 set work_dir $level_dir/stage_drift
 file mkdir $work_dir
 set endpoint_count 2000

@@ -1,0 +1,28 @@
+# clocks
+# The register-port clock is a small domain of its own. The clock-tree stage delays its root until its mean
+# arrival meets that of the core clock, and its flops close one scan chain behind a lock-up latch.
+set core_clock clk
+set register_port_clock clk_reg
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 16
+
+# outline
+# Frozen at RTL freeze, so that no resynthesis or ECO moves the die. The synthesized cells, flops at scan size,
+# and the macros came to about 19,000 um2, which at the starting utilization of 62% asks for 30,650 um2 of core
+# twice as tall as wide: 2,282 sites by 921 rows (30,643 um2), inset by four rows on every side.
+set core_margin 1.08
+set core_sites 2282
+set core_rows 921
+
+# floorplan targets of the floorplan check
+set aspect_ratio 2.0
+set start_utilization 62.0
+set macro_count 18
+
+# bump pads of the chip over the block, which feed the drop analysis
+set bump_size 16.0
+set bump_pitch 50.0

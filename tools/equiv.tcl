@@ -33,13 +33,14 @@ proc quoted {items} {
 }
 
 proc check {netlist work_dir} {
-  foreach name {BUILD TECH_DIR ENTRIES THREADS EQUIV_WALL} {
+  foreach name {BUILD DESIGN BLOCK_SETTINGS TECH_DIR ENTRIES THREADS EQUIV_WALL} {
     if {![info exists ::env($name)]} {
       fail "$name is not set"
     }
   }
   set tech_dir $::env(TECH_DIR)
-  set stages [file join $::env(BUILD) rfp synth_stages]
+  set stages [file join $::env(BUILD) $::env(DESIGN) synth_stages]
+  source $::env(BLOCK_SETTINGS)
   foreach path [list design.json $netlist $stages $tech_dir/slow_libs.txt $tech_dir/tap_cells.txt $tech_dir/fill_cells.txt] {
     if {![file exists $path]} {
       fail "$path is missing"
@@ -61,7 +62,7 @@ proc check {netlist work_dir} {
   file mkdir $inputs
 
   # reference from the RTL, macros as boxes, scan outputs left out
-  set scan_outputs {scan_out}
+  set scan_outputs [list $scan_out_port]
   set command [list gatesyn ref --top $top -G ENTRIES=$::env(ENTRIES) --threads $::env(THREADS)]
   foreach lib $libraries {
     lappend command --lib $lib
@@ -105,6 +106,7 @@ proc check {netlist work_dir} {
     @TOP@ $top \
     @LIBRARIES@ [quoted $libraries] \
     @CLOCKS@ [quoted $clocks] \
+    @SCAN_ENABLE@ $scan_enable_port \
     @PHYSICAL_CELLS@ [quoted $physical_cells] \
     @THREADS@ $::env(THREADS) \
     @WALL@ $::env(EQUIV_WALL) \

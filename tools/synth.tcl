@@ -10,7 +10,8 @@ proc lines {path} {
   return $found
 }
 
-set build [file join $::env(BUILD) rfp]
+set design $::env(DESIGN)
+set build [file join $::env(BUILD) $design]
 set tech $::env(TECH_DIR)
 set reports [file join $build reports]
 file mkdir $reports
@@ -30,16 +31,10 @@ foreach lef [lines [file join $tech lef.txt]] {
 }
 flow_source [file join $::env(PLATFORM_DIR) setRC.tcl]
 
-# design
-set sources [list rtl/rfp_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
-  if {$file ni $sources} {
-    lappend sources $file
-  }
-}
-read_rtl -top rfp -parameter ENTRIES=$::env(ENTRIES) {*}$sources
+# design, in the order of the block's list, packages first
+read_rtl -top $design -parameter ENTRIES=$::env(ENTRIES) {*}$::env(RTL)
 
-set_reset_inputs {rst_n rst_reg_n}
+set_reset_inputs $::env(RESETS)
 
 # registers pair by name with the RTL, hold their true value, and stay even where constant or equal
 set_register_policy keep

@@ -36,7 +36,7 @@ CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC)
 # block files that every session of the place-and-route program reads through flow/common.tcl
 BLOCK_SHARED = $(BLOCK_SETTINGS) $(LAYER_RC)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad equiv equiv-bad model ci signoff ir-map views views-sdc-check views-sdc-check-bad clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -109,8 +109,8 @@ $(STAMPS)/gds.ok: $(STAMPS)/gds.in
 	@test -s $(B)/6_final.gds || { echo "gds: $(B)/6_final.gds was not written" >&2; exit 1; }
 	touch $@
 
-# hand-off views: abstract, Liberty and SPEF for each corner, the functional constraints, netlist and GDS; each
-# corner in a session of its own
+# hand-off views: abstract, Liberty and SPEF for each corner, the constraints of both modes, netlist and GDS;
+# each corner in a session of its own
 $(STAMPS)/views.in: $(STAMPS)/gds.ok FORCE
 	$(call input_hash,flow/views.tcl $(FLOW_SHARED) $(BLOCK_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(B)/6_final.odb $(B)/6_final.gds,MACROS=$(MACROS) THREADS=$(THREADS) $(PNR_VERSION))
 
@@ -120,10 +120,46 @@ $(STAMPS)/views.ok: $(STAMPS)/views.in
 	  STAGE=views VIEW_CORNER=$$corner $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
 	done
 	@for file in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
-	  $(DESIGN)_func.sdc 6_final.v 6_final.gds; do \
+	  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc 6_final.v 6_final.gds; do \
 	  test -s $(B)/views/$$file || { echo "views: $(B)/views/$$file was not written" >&2; exit 1; }; \
 	done
 	touch $@
+
+# the written constraints stand alone: the open timer reads each with the Liberty of the kit and the macros and
+# the final netlist, and fails it on a sourced file, a port without delays, or any command that differs from the
+# project's own constraints read the same way
+STA = sta -no_splash -exit
+VIEW_CHECK = $(B)/views_check
+VIEW_CHECK_SCRIPT = scripts/check_views_sdc.tcl
+VIEW_CHECK_ENV = LIBS=$(TECH)/slow_libs.txt NETLIST=$(B)/views/6_final.v
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+view_sdc_check = SDC=$(1) REFERENCE=$(VIEW_CHECK)/$(2)_reference.sdc OUTPUT=$(VIEW_CHECK)/$(3).sdc CHECK_NAME=$(3) \
+  $(VIEW_CHECK_ENV) $(STA) $(VIEW_CHECK_SCRIPT) > $(LOGS)/$(3).log 2>&1
+
+$(VIEW_CHECK)/%_reference.sdc: $(STAMPS)/views.ok $(VIEW_CHECK_SCRIPT) $(MODE_SDC_func) $(MODE_SDC_shift)
+	@mkdir -p $(@D)
+	SDC=$(MODE_SDC_$*) OUTPUT=$@.new $(VIEW_CHECK_ENV) $(STA) $(VIEW_CHECK_SCRIPT) > $(LOGS)/views_sdc_$*_reference.log 2>&1
+	mv -f $@.new $@
+
+views-sdc-check: $(VIEW_CHECK)/func_reference.sdc $(VIEW_CHECK)/shift_reference.sdc
+	@status=0; for mode in func shift; do \
+	  rm -f $(B)/reports/views_sdc_$$mode.txt; \
+	  $(call view_sdc_check,$(B)/views/$(DESIGN)_$$mode.sdc,$${mode},views_sdc_$$mode) || status=1; \
+	  cat $(B)/reports/views_sdc_$$mode.txt || status=1; \
+	  grep -q '^views_sdc: PASS' $(B)/reports/views_sdc_$$mode.txt || status=1; \
+	done; exit $$status
+
+# the check must fail on a copy of the functional constraints without its first input delay, and on one that
+# sources the project's constraints
+views-sdc-check-bad: $(VIEW_CHECK)/func_reference.sdc
+	sed '0,/^set_input_delay/{//d}' $(B)/views/$(DESIGN)_func.sdc > $(VIEW_CHECK)/bad_delay.sdc
+	{ echo 'source $(FUNC_SDC)'; cat $(B)/views/$(DESIGN)_func.sdc; } > $(VIEW_CHECK)/bad_source.sdc
+	for case in delay source; do \
+	  rm -f $(B)/reports/views_sdc_bad_$$case.txt; \
+	  ! $(call view_sdc_check,$(VIEW_CHECK)/bad_$$case.sdc,func,views_sdc_bad_$$case) || exit 1; \
+	  grep FAIL $(B)/reports/views_sdc_bad_$$case.txt || exit 1; \
+	done
 
 floorplan: $(STAMPS)/scan_swap.ok
 place: $(STAMPS)/place_detail.ok
@@ -302,7 +338,8 @@ ci:
 # whole sign-off from a clean build: every own check runs, then the sign-off command; an own check that fails
 # must stand in signoff/pending under its target's name. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS = check xprop-sim xprop-sim-bad check-route check-route-bad power-sources layer-rc layer-rc-bad \
-  slack-correlation slack-correlation-bad stage-drift stage-drift-bad scan-sim scan-sim-bad equiv
+  slack-correlation slack-correlation-bad stage-drift stage-drift-bad scan-sim scan-sim-bad equiv views-sdc-check \
+  views-sdc-check-bad
 
 signoff: finish views
 	@failed=""; \

@@ -29,10 +29,23 @@ close $handle
 read_sdc $model_sdc
 write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
-# abstract and constraints, once
+# abstract, constraints, netlist and layout, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  read_sdc $func_sdc
-  write_sdc $view_dir/${design}_func.sdc
   file copy -force $level_dir/6_final.v $level_dir/6_final.gds $view_dir
+
+  # constraints of both modes, each mode with a scene of its own
+  # The port budgets count from the mean clock arrival, which the constraints find from the scene's arrivals
+  # and which the written file keeps as the clock pin of the register nearest that mean. Every value is written
+  # out as a number, so the files need no project or sign-off file.
+  set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+  foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner SS]
+  }
+  read_spef $view_dir/${design}_$corner.spef
+  foreach mode {func shift} sdc [list $func_sdc $shift_sdc] {
+    read_sdc -mode $mode $sdc
+    write_sdc -mode $mode $view_dir/${design}_$mode.sdc
+  }
 }

@@ -3,13 +3,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-DESIGN = rfp
+BLOCK ?= block
+include $(BLOCK)/block.mk
+
 THREADS ?= 8
-ENTRIES ?= 32
 BUILD_ROOT ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SLVT_LIMIT_PCT = 32
 
 B = $(BUILD_ROOT)/$(DESIGN)
 TECH = $(B)/tech
@@ -20,23 +20,23 @@ include tools/tools.mk
 
 # environment of every stage script
 export DESIGN THREADS ENTRIES FLOW_HOME PLATFORM_DIR
+export RTL RESETS MACROS FUNC_SDC SHIFT_SDC PIN_ORDER BLOCK_SETTINGS MACRO_PLACEMENT MARGINS LAYER_RC EMPTY_CELLS
 export BUILD = $(BUILD_ROOT)
 export TECH_DIR = $(TECH)
-export SDC = constraints/func.sdc
-export FUNC_SDC = constraints/func.sdc
-export SHIFT_SDC = constraints/shift.sdc
+export SDC = $(FUNC_SDC)
 
 PNR_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail route_eco finish
 STAGE_SCRIPTS = $(addprefix flow/,$(addsuffix .tcl,$(PNR_STAGES)))
 MACRO_LIB_SCRIPT = flow/macro_lib.tcl
 FLOOR_CHECK = scripts/check_floorplan.tcl
-FLOW_OWN = flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) flow/pin_order.tcl flow/image.tcl flow/views.tcl $(FLOOR_CHECK)
+FLOW_OWN = flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) flow/image.tcl flow/views.tcl $(FLOOR_CHECK)
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) $(FLOW_OWN),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
-RTL = $(wildcard rtl/*.sv)
-CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
-PIN_ORDER = $(wildcard doc/pin_order.csv)
+CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad equiv equiv-bad model ci signoff release ir-map views clean FORCE
+# block files that every session of the place-and-route program reads through flow/common.tcl
+BLOCK_SHARED = $(BLOCK_SETTINGS) $(LAYER_RC)
+
+.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad equiv equiv-bad model ci signoff release ir-map views views-sdc-check views-sdc-check-bad clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -49,7 +49,7 @@ endef
 
 # technology set-up
 $(STAMPS)/tech.in: FORCE
-	$(call input_hash,flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) $(RTL) $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*,$(PLATFORM_DIR))
+	$(call input_hash,flow/tech_setup.tcl $(MACRO_LIB_SCRIPT) $(RTL) $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*,$(PLATFORM_DIR) MACROS=$(MACROS))
 
 $(STAMPS)/tech.ok: $(STAMPS)/tech.in
 	@mkdir -p $(LOGS)
@@ -61,7 +61,7 @@ tech: $(STAMPS)/tech.ok
 
 # synthesis
 $(STAMPS)/synth.in: $(STAMPS)/tech.ok FORCE
-	$(call input_hash,$(SYNTH_SCRIPT) $(RTL) constraints/func.sdc $(TECH)/*,ENTRIES=$(ENTRIES) THREADS=$(THREADS) $(SYNTH_VERSION))
+	$(call input_hash,$(SYNTH_SCRIPT) $(RTL) $(FUNC_SDC) $(TECH)/*,DESIGN=$(DESIGN) RESETS=$(RESETS) ENTRIES=$(ENTRIES) THREADS=$(THREADS) $(SYNTH_VERSION))
 
 $(STAMPS)/synth.ok: $(STAMPS)/synth.in
 	@mkdir -p $(LOGS)
@@ -72,10 +72,11 @@ $(STAMPS)/synth.ok: $(STAMPS)/synth.in
 
 synth: $(STAMPS)/synth.ok
 
-# place-and-route stages: name, script, previous stamp, previous checkpoint, outputs, extra inputs
+# place-and-route stages: name, script, previous stamp, previous checkpoint, outputs, extra inputs such as the
+# block files that only some stages read
 define pnr_stage
 $(STAMPS)/$(1).in: $(3) FORCE
-	$$(call input_hash,flow/$(1).tcl $(FLOW_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(4) $(6),THREADS=$(THREADS) $(PNR_VERSION))
+	$$(call input_hash,flow/$(1).tcl $(FLOW_SHARED) $(BLOCK_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(4) $(6),MACROS=$(MACROS) THREADS=$(THREADS) $(PNR_VERSION))
 
 $(STAMPS)/$(1).ok: $(STAMPS)/$(1).in
 	@mkdir -p $(LOGS)
@@ -85,22 +86,22 @@ $(STAMPS)/$(1).ok: $(STAMPS)/$(1).in
 	touch $$@
 endef
 
-$(eval $(call pnr_stage,floorplan,2_1_floorplan,$(STAMPS)/synth.ok,$(B)/1_synth.v,$(B)/2_1_floorplan.odb,$(PIN_ORDER)))
+$(eval $(call pnr_stage,floorplan,2_1_floorplan,$(STAMPS)/synth.ok,$(B)/1_synth.v,$(B)/2_1_floorplan.odb,$(PIN_ORDER) $(MACRO_PLACEMENT)))
 $(eval $(call pnr_stage,pdn,2_2_pdn,$(STAMPS)/floorplan.ok,$(B)/2_1_floorplan.odb,$(B)/2_2_pdn.odb,))
 $(eval $(call pnr_stage,scan_swap,2_3_scan,$(STAMPS)/pdn.ok,$(B)/2_2_pdn.odb,$(B)/2_3_scan.odb,))
 $(eval $(call pnr_stage,place_global,3_1_gpl,$(STAMPS)/scan_swap.ok,$(B)/2_3_scan.odb,$(B)/3_1_gpl.odb,))
 $(eval $(call pnr_stage,scan_stitch,3_2_stitch,$(STAMPS)/place_global.ok,$(B)/3_1_gpl.odb,$(B)/3_2_stitch.odb,))
-$(eval $(call pnr_stage,place_detail,3_3_place,$(STAMPS)/scan_stitch.ok,$(B)/3_2_stitch.odb,$(B)/3_3_place.odb $(B)/3_3_place.def,))
-$(eval $(call pnr_stage,cts,4_cts,$(STAMPS)/place_detail.ok,$(B)/3_3_place.odb,$(B)/4_cts.odb,))
-$(eval $(call pnr_stage,route_global,5_1_grt,$(STAMPS)/cts.ok,$(B)/4_cts.odb,$(B)/5_1_grt.odb,))
+$(eval $(call pnr_stage,place_detail,3_3_place,$(STAMPS)/scan_stitch.ok,$(B)/3_2_stitch.odb,$(B)/3_3_place.odb $(B)/3_3_place.def,$(MARGINS)))
+$(eval $(call pnr_stage,cts,4_cts,$(STAMPS)/place_detail.ok,$(B)/3_3_place.odb,$(B)/4_cts.odb,$(MARGINS)))
+$(eval $(call pnr_stage,route_global,5_1_grt,$(STAMPS)/cts.ok,$(B)/4_cts.odb,$(B)/5_1_grt.odb,$(MARGINS)))
 $(eval $(call pnr_stage,route_detail,5_2_route,$(STAMPS)/route_global.ok,$(B)/5_1_grt.odb,$(B)/5_2_route.odb,))
-$(eval $(call pnr_stage,route_eco,5_3_eco,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/5_3_eco.odb,$(ROUTE_REPAIR_HOOK)))
+$(eval $(call pnr_stage,route_eco,5_3_eco,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/5_3_eco.odb,$(ROUTE_REPAIR_HOOK) $(MARGINS)))
 $(eval $(call pnr_stage,finish,6_final,$(STAMPS)/route_eco.ok,$(B)/5_3_eco.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v,))
 
 # layout merged with the cells' GDS by KLayout
 GDS_SCRIPT = flow/merge_gds.py
 $(STAMPS)/gds.in: $(STAMPS)/finish.ok FORCE
-	$(call input_hash,$(GDS_SCRIPT) $(B)/6_final.def $(PLATFORM_DIR)/gds/*,)
+	$(call input_hash,$(GDS_SCRIPT) $(B)/6_final.def $(PLATFORM_DIR)/gds/*,EMPTY_CELLS=$(EMPTY_CELLS))
 
 $(STAMPS)/gds.ok: $(STAMPS)/gds.in
 	rm -f $(B)/6_final.gds
@@ -108,10 +109,10 @@ $(STAMPS)/gds.ok: $(STAMPS)/gds.in
 	@test -s $(B)/6_final.gds || { echo "gds: $(B)/6_final.gds was not written" >&2; exit 1; }
 	touch $@
 
-# hand-off views: abstract, Liberty and SPEF for each corner, the functional constraints, netlist and GDS; each
-# corner in a session of its own
+# hand-off views: abstract, Liberty and SPEF for each corner, the constraints of both modes, netlist and GDS;
+# each corner in a session of its own
 $(STAMPS)/views.in: $(STAMPS)/gds.ok FORCE
-	$(call input_hash,flow/views.tcl $(FLOW_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(B)/6_final.odb $(B)/6_final.gds,THREADS=$(THREADS) $(PNR_VERSION))
+	$(call input_hash,flow/views.tcl $(FLOW_SHARED) $(BLOCK_SHARED) $(CONSTRAINTS) $(TECH)/* $(ESTIMATE_HOOK) $(B)/6_final.odb $(B)/6_final.gds,MACROS=$(MACROS) THREADS=$(THREADS) $(PNR_VERSION))
 
 $(STAMPS)/views.ok: $(STAMPS)/views.in
 	rm -rf $(B)/views
@@ -119,10 +120,46 @@ $(STAMPS)/views.ok: $(STAMPS)/views.in
 	  STAGE=views VIEW_CORNER=$$corner $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
 	done
 	@for file in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
-	  $(DESIGN)_func.sdc 6_final.v 6_final.gds; do \
+	  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc 6_final.v 6_final.gds; do \
 	  test -s $(B)/views/$$file || { echo "views: $(B)/views/$$file was not written" >&2; exit 1; }; \
 	done
 	touch $@
+
+# the written constraints stand alone: the open timer reads each with the Liberty of the kit and the macros and
+# the final netlist, and fails it on a sourced file, a port without delays, or any command that differs from the
+# project's own constraints read the same way
+STA = sta -no_splash -exit
+VIEW_CHECK = $(B)/views_check
+VIEW_CHECK_SCRIPT = scripts/check_views_sdc.tcl
+VIEW_CHECK_ENV = LIBS=$(TECH)/slow_libs.txt NETLIST=$(B)/views/6_final.v
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+view_sdc_check = SDC=$(1) REFERENCE=$(VIEW_CHECK)/$(2)_reference.sdc OUTPUT=$(VIEW_CHECK)/$(3).sdc CHECK_NAME=$(3) \
+  $(VIEW_CHECK_ENV) $(STA) $(VIEW_CHECK_SCRIPT) > $(LOGS)/$(3).log 2>&1
+
+$(VIEW_CHECK)/%_reference.sdc: $(STAMPS)/views.ok $(VIEW_CHECK_SCRIPT) $(MODE_SDC_func) $(MODE_SDC_shift)
+	@mkdir -p $(@D)
+	SDC=$(MODE_SDC_$*) OUTPUT=$@.new $(VIEW_CHECK_ENV) $(STA) $(VIEW_CHECK_SCRIPT) > $(LOGS)/views_sdc_$*_reference.log 2>&1
+	mv -f $@.new $@
+
+views-sdc-check: $(VIEW_CHECK)/func_reference.sdc $(VIEW_CHECK)/shift_reference.sdc
+	@status=0; for mode in func shift; do \
+	  rm -f $(B)/reports/views_sdc_$$mode.txt; \
+	  $(call view_sdc_check,$(B)/views/$(DESIGN)_$$mode.sdc,$${mode},views_sdc_$$mode) || status=1; \
+	  cat $(B)/reports/views_sdc_$$mode.txt || status=1; \
+	  grep -q '^views_sdc: PASS' $(B)/reports/views_sdc_$$mode.txt || status=1; \
+	done; exit $$status
+
+# the check must fail on a copy of the functional constraints without its first input delay, and on one that
+# sources the project's constraints
+views-sdc-check-bad: $(VIEW_CHECK)/func_reference.sdc
+	sed '0,/^set_input_delay/{//d}' $(B)/views/$(DESIGN)_func.sdc > $(VIEW_CHECK)/bad_delay.sdc
+	{ echo 'source $(FUNC_SDC)'; cat $(B)/views/$(DESIGN)_func.sdc; } > $(VIEW_CHECK)/bad_source.sdc
+	for case in delay source; do \
+	  rm -f $(B)/reports/views_sdc_bad_$$case.txt; \
+	  ! $(call view_sdc_check,$(VIEW_CHECK)/bad_$$case.sdc,func,views_sdc_bad_$$case) || exit 1; \
+	  grep FAIL $(B)/reports/views_sdc_bad_$$case.txt || exit 1; \
+	done
 
 floorplan: $(STAMPS)/scan_swap.ok
 place: $(STAMPS)/place_detail.ok
@@ -146,7 +183,7 @@ image-route: $(STAMPS)/finish.ok
 
 # small floorplan picture of the final layout: cell density, macros by group and pins by interface
 floorplan-picture: $(STAMPS)/finish.ok
-	python3 scripts/floorplan_picture.py $(B)/6_final.def $(PLATFORM_DIR)/lef $(B)/reports/floorplan.png
+	python3 scripts/floorplan_picture.py $(B)/6_final.def $(PLATFORM_DIR)/lef $(B)/reports/floorplan.png "$(MACROS)"
 
 # feed points of the supply drop analysis under the bump pads; the committed file must equal the one made
 # from the final DEF
@@ -168,13 +205,14 @@ check-floorplan: $(STAMPS)/place_detail.ok
 
 # the check must fail on a pin order with two pins swapped
 check-floorplan-bad: $(STAMPS)/place_detail.ok
-	! STAGE=check PIN_ORDER=tests/cases/pin_order_swapped.csv $(PNR) $(FLOOR_CHECK) > $(LOGS)/check_floorplan_bad.log 2>&1
+	! STAGE=check PIN_ORDER=$(PIN_ORDER_BAD) $(PNR) $(FLOOR_CHECK) > $(LOGS)/check_floorplan_bad.log 2>&1
 	@grep -i fail $(LOGS)/check_floorplan_bad.log | head -5
 
 # the committed pin order equals the generated one
 check-pin-order:
-	tclsh flow/pin_order.tcl $(B)/pin_order.csv
-	cmp doc/pin_order.csv $(B)/pin_order.csv
+	@mkdir -p $(B)
+	tclsh $(PIN_ORDER_SCRIPT) $(B)/pin_order.csv
+	cmp $(PIN_ORDER) $(B)/pin_order.csv
 
 # the routed design: no router or antenna violation, no unrouted net and no negative slack on extracted wires
 # that the pending list does not hold, then the floorplan, scan and threshold checks again
@@ -190,14 +228,14 @@ check-route-bad:
 	@grep FAIL $(LOGS)/check_route_bad.log
 
 # unit rc of every signal layer against extraction of the final routing (requirement 5); layer-rc-write makes
-# flow/layer_rc.tcl from the same fit
+# the block's layer values ($(LAYER_RC)) from the same fit
 ROUTED = STAGE=routed INPUT=$(B)/5_3_eco.odb
 
 layer-rc: $(STAMPS)/route_eco.ok
 	$(ROUTED) $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc.log
 
 layer-rc-write: $(STAMPS)/route_eco.ok
-	$(ROUTED) LAYER_RC_WRITE=flow/layer_rc.tcl $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc_write.log
+	$(ROUTED) LAYER_RC_WRITE=$(LAYER_RC) $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc_write.log
 
 # the check must fail on an M4 capacitance 10% over the fit
 layer-rc-bad: $(STAMPS)/route_eco.ok
@@ -233,18 +271,18 @@ stage-drift-bad: stage-drift-slacks
 # worst setup path of each risk class of the specification on the final layout, with the extracted wires of the
 # slow view
 FINAL = STAGE=check INPUT=$(B)/6_final.odb
-RISK_INPUTS = $(B)/6_final.odb $(B)/views/$(DESIGN)_slow.spef
+RISK_INPUTS = $(B)/6_final.odb $(B)/views/$(DESIGN)_slow.spef $(RISK_CLASSES)
 
 $(B)/6_final.odb: $(STAMPS)/finish.ok
 $(B)/views/$(DESIGN)_slow.spef: $(STAMPS)/views.ok
 
 risk-paths: $(RISK_INPUTS)
-	$(FINAL) $(PNR) scripts/risk_paths.tcl 2>&1 | tee $(LOGS)/risk_paths.log
+	$(FINAL) RISK_CLASSES=$(RISK_CLASSES) $(PNR) scripts/risk_paths.tcl 2>&1 | tee $(LOGS)/risk_paths.log
 
 # the report must fail on a class whose start registers do not exist and on one whose starts reach none of its ends
 risk-paths-bad: $(RISK_INPUTS)
 	rm -f $(B)/reports/risk_paths_bad.txt
-	! $(FINAL) CLASSES=tests/cases/risk_classes_bad.tcl CHECK_NAME=risk_paths_bad $(PNR) scripts/risk_paths.tcl > $(LOGS)/risk_paths_bad.log 2>&1
+	! $(FINAL) RISK_CLASSES=$(RISK_CLASSES) CLASSES=$(RISK_CLASSES_BAD) CHECK_NAME=risk_paths_bad $(PNR) scripts/risk_paths.tcl > $(LOGS)/risk_paths_bad.log 2>&1
 	@grep FAIL $(B)/reports/risk_paths_bad.txt
 	@test $$(grep -c '^FAIL' $(B)/reports/risk_paths_bad.txt) -eq 2 || { echo "risk-paths-bad: both broken classes must fail" >&2; exit 1; }
 
@@ -253,7 +291,8 @@ risk-paths-bad: $(RISK_INPUTS)
 SCAN_NETLIST ?= $(B)/6_final.v
 SCAN_CHAINS = $(B)/reports/scan_chains.txt
 SIM_DIR = $(B)/sim
-SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)"
+SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)" SCAN_BENCH=$(SCAN_BENCH) XPROP_BENCH=$(XPROP_BENCH) \
+  GATE_MONITOR=$(GATE_MONITOR)
 
 $(B)/3_3_place.v: $(STAMPS)/place_detail.ok scripts/write_netlist.tcl
 	INPUT=$(B)/3_3_place.odb OUTPUT=$@ $(PNR) scripts/write_netlist.tcl > $(LOGS)/3_3_netlist.log 2>&1
@@ -274,26 +313,29 @@ scan-sim-bad: $(SCAN_NETLIST)
 xprop-sim:
 	$(SIM_ENV) scripts/xprop_sim.sh $(SIM_DIR)/xprop ENTRIES=$(ENTRIES) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 
-# the same simulation must fail on a copy of the RTL whose probe arbiter has no reset
+# the same simulation must fail on a copy of the RTL in which the block's edit takes a reset away
+XPROP_BAD_COPY = $(SIM_DIR)/xprop_bad/$(notdir $(XPROP_BAD_FILE))
 xprop-sim-bad:
 	@mkdir -p $(SIM_DIR)/xprop_bad
-	sed 's/turn <= 1.b0;/turn <= turn;/' rtl/rfp_probe.sv > $(SIM_DIR)/xprop_bad/rfp_probe.sv
-	! cmp -s rtl/rfp_probe.sv $(SIM_DIR)/xprop_bad/rfp_probe.sv
+	sed '$(XPROP_BAD_EDIT)' $(XPROP_BAD_FILE) > $(XPROP_BAD_COPY)
+	! cmp -s $(XPROP_BAD_FILE) $(XPROP_BAD_COPY)
 	! $(SIM_ENV) scripts/xprop_sim.sh $(SIM_DIR)/xprop_bad ENTRIES=$(ENTRIES) $(filter %_pkg.sv,$(RTL)) \
-	  $(filter-out %_pkg.sv %/rfp_probe.sv,$(RTL)) $(SIM_DIR)/xprop_bad/rfp_probe.sv
-	@echo "xprop-sim-bad: PASS, the unknown arbiter state was caught"
+	  $(filter-out %_pkg.sv $(XPROP_BAD_FILE),$(RTL)) $(XPROP_BAD_COPY)
+	@echo "xprop-sim-bad: PASS, the unknown state was caught"
 
-# every bench run with the clock-gate monitor: each LQ-record gate opens exactly when the specification says
+# every bench run with the clock-gate monitor bound into the design: each gate opens exactly when the
+# specification says
 gate-enable-sim:
 	$(SIM_ENV) scripts/gate_enable_sim.sh $(SIM_DIR)/gate_enable $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 
-# the same runs must fail on a copy of the RTL whose LQ-record gates stay open
+# the same runs must fail on a copy of the RTL in which the block's edit leaves gates open
+GATE_BAD_COPY = $(SIM_DIR)/gate_enable_bad/$(notdir $(GATE_BAD_FILE))
 gate-enable-sim-bad:
 	@mkdir -p $(SIM_DIR)/gate_enable_bad
-	sed 's/(|a1_clear\[GROUP\*g +: GROUP\])/1'"'"'b1/' rtl/rfp_dispatch.sv > $(SIM_DIR)/gate_enable_bad/rfp_dispatch.sv
-	! cmp -s rtl/rfp_dispatch.sv $(SIM_DIR)/gate_enable_bad/rfp_dispatch.sv
+	sed '$(GATE_BAD_EDIT)' $(GATE_BAD_FILE) > $(GATE_BAD_COPY)
+	! cmp -s $(GATE_BAD_FILE) $(GATE_BAD_COPY)
 	! $(SIM_ENV) scripts/gate_enable_sim.sh $(SIM_DIR)/gate_enable_bad $(filter %_pkg.sv,$(RTL)) \
-	  $(filter-out %_pkg.sv %/rfp_dispatch.sv,$(RTL)) $(SIM_DIR)/gate_enable_bad/rfp_dispatch.sv
+	  $(filter-out %_pkg.sv $(GATE_BAD_FILE),$(RTL)) $(GATE_BAD_COPY)
 	@echo "gate-enable-sim-bad: PASS, the gates left open were caught"
 
 # equivalence of the last netlist with the RTL, the placed one until the finish stage writes its own
@@ -307,7 +349,7 @@ equiv: $(EQUIV_NETLIST)
 # the same check must report a difference for a copy in which the buffer of one output bit is an inverter
 equiv-bad: $(EQUIV_NETLIST)
 	@mkdir -p $(B)/equiv_bad
-	tclsh tests/equiv/break_gate.tcl $(EQUIV_NETLIST) 'cmpl_valid[0]' $(B)/equiv_bad/netlist.v
+	tclsh tests/equiv/break_gate.tcl $(EQUIV_NETLIST) '$(EQUIV_BAD_OUTPUT)' $(B)/equiv_bad/netlist.v
 	status=0; EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_CHECK) $(B)/equiv_bad/netlist.v $(B)/equiv_bad || status=$$?; \
 	  test $$status -eq 1 || { echo "equiv-bad: FAIL, the changed gate was not reported as a difference" >&2; exit 1; }
 	@echo "equiv-bad: PASS, the changed gate was reported"
@@ -335,8 +377,9 @@ ci:
 
 # whole sign-off from a clean build: every own check runs, then the sign-off command; an own check that fails
 # must stand in signoff/pending under its target's name. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS = check xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad check-route check-route-bad power-sources layer-rc layer-rc-bad \
-  slack-correlation slack-correlation-bad stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad equiv
+OWN_CHECKS = check xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad check-route check-route-bad power-sources \
+  layer-rc layer-rc-bad slack-correlation slack-correlation-bad stage-drift stage-drift-bad risk-paths risk-paths-bad \
+  scan-sim scan-sim-bad equiv views-sdc-check views-sdc-check-bad
 
 signoff: finish views
 	@failed=""; \

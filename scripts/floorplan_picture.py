@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Draw the floorplan of a placed or routed DEF as a small PNG: cell density in grey, macros by group, pins by
-interface on the die edge.
+"""Draw the floorplan of a placed or routed DEF as a small PNG: cell density in grey, macros coloured by the
+instance that holds them, pins coloured by the first word of their name on the die edge.
 
-usage: scripts/floorplan_picture.py DEF LEF_DIR OUTPUT.png [PIXELS_PER_UM]
+usage: scripts/floorplan_picture.py DEF LEF_DIR OUTPUT.png "MACRO ..." [PIXELS_PER_UM]
 """
 import glob
 import re
@@ -49,20 +49,12 @@ def read_def(path):
     return die, cells, pins
 
 
-GROUP_COLOURS = {
-    "stride": (200, 60, 40),
-    "context": (230, 150, 30),
-    "buffer": (40, 110, 200),
-}
-PIN_COLOURS = [
-    ("disp_", (200, 60, 40)),
-    ("inv_", (140, 60, 170)),
-    ("probe_", (30, 150, 80)),
-    ("fill_", (40, 110, 200)),
-    ("agu_", (20, 20, 20)),
-    ("cmpl_", (20, 20, 20)),
-    ("", (110, 110, 110)),
-]
+PALETTE = [(200, 60, 40), (230, 150, 30), (40, 110, 200), (30, 150, 80), (140, 60, 170), (20, 20, 20),
+           (0, 160, 170), (170, 110, 60)]
+
+
+def colour_of(key, keys):
+    return PALETTE[sorted(keys).index(key) % len(PALETTE)]
 
 
 def write_png(path, image):
@@ -82,8 +74,11 @@ def write_png(path, image):
 def main():
     if len(sys.argv) < 4:
         sys.exit(__doc__)
+    if len(sys.argv) < 5:
+        sys.exit(__doc__)
     def_path, lef_dir, output = sys.argv[1:4]
-    scale = float(sys.argv[4]) if len(sys.argv) > 4 else 2.0
+    macro_masters = set(sys.argv[4].split())
+    scale = float(sys.argv[5]) if len(sys.argv) > 5 else 2.0
     sizes = macro_sizes(lef_dir)
     die, cells, pins = read_def(def_path)
     width = int(round((die[2] - die[0]) * scale))
@@ -95,7 +90,7 @@ def main():
     macros = []
     drawn = 0
     for name, master, x, y, orient in cells:
-        if master in sizes and master.startswith("fakeregfile"):
+        if master in macro_masters:
             macros.append((name, master, x, y))
             continue
         if re.match(r"(FILLER|TAPCELL|DECAP)", master):
@@ -104,8 +99,8 @@ def main():
         column = min(width - 1, max(0, int((x - die[0]) * scale)))
         row = min(height - 1, max(0, int((die[3] - y) * scale)))
         density[row, column] += 1
-    if not macros:
-        sys.exit("floorplan_picture: no macros found")
+    if macro_masters and not macros:
+        sys.exit("floorplan_picture: none of the macros " + " ".join(sorted(macro_masters)) + " is placed")
     kernel = np.ones(5) / 5
     for axis in (0, 1):
         density = np.apply_along_axis(lambda line: np.convolve(line, kernel, mode="same"), axis, density)
@@ -113,10 +108,10 @@ def main():
     image = np.full((height + 2 * border, width + 2 * border, 3), 255, dtype=np.uint8)
     image[border:border + height, border:border + width, :] = grey[:, :, None].astype(np.uint8)
 
-    # macros
+    # macros, by the top-level instance that holds them
+    groups = {name: re.split(r"[./]", name.replace("\\", ""))[0] for name, _, _, _ in macros}
     for name, master, x, y in macros:
-        group = next((key for key in GROUP_COLOURS if f"u_{key}" in name), None)
-        colour = GROUP_COLOURS.get(group, (0, 0, 0))
+        colour = colour_of(groups[name], set(groups.values()))
         macro_width, macro_height = sizes[master]
         left = border + int((x - die[0]) * scale)
         right = border + int((x + macro_width - die[0]) * scale)
@@ -128,9 +123,10 @@ def main():
         image[top:top + 1, left:right, :] = 0
         image[bottom - 1:bottom, left:right, :] = 0
 
-    # pins, as short marks outside the die edge
+    # pins, as short marks outside the die edge, by the first word of their name
+    words = {name: name.split("_")[0] for name, _, _ in pins}
     for name, x, y in pins:
-        colour = next(value for prefix, value in PIN_COLOURS if name.startswith(prefix))
+        colour = colour_of(words[name], set(words.values()))
         column = border + int((x - die[0]) * scale)
         row = border + int((die[3] - y) * scale)
         if x - die[0] < 1.0:

@@ -1,13 +1,21 @@
 #!/bin/bash
 # usage: scripts/gate_enable_sim.sh WORK_DIR RTL_FILE...
-# Runs every run of the testbench with the clock-gate monitor bound into the design, so that an LQ-record clock
-# gate that opens in a cycle other than the ones the specification states fails the run. SIMULATE and MODELS come
-# from make; the runs are read from design.json.
+# Runs every run of the testbench with the clock-gate monitor bound into the design, so that a clock gate that
+# opens in a cycle other than the ones the specification states fails the run. SIMULATE, MODELS and GATE_MONITOR
+# come from make; the bench and its runs are read from design.json.
 set -uo pipefail
 
 work=$1
 shift
-monitor=tb/rfp_gate_monitor.sv
+monitor=${GATE_MONITOR:-}
+if [ -z "$monitor" ]; then
+  echo "GATE FAIL GATE_MONITOR names no monitor"
+  exit 1
+fi
+bench_top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])") || {
+  echo "GATE FAIL the bench top cannot be read from design.json"; exit 1; }
+period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") || {
+  echo "GATE FAIL the first clock's period cannot be read from design.json"; exit 1; }
 bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") || {
   echo "GATE FAIL the bench files cannot be read from design.json"; exit 1; }
 mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
@@ -28,9 +36,9 @@ failed=0
 index=0
 for run in "${runs[@]}"; do
   log=$work/run_$index.log
-  "$SIMULATE" rtl rfp_tb "$@" $MODELS $bench_files $monitor $run +gate_monitor +period_ns=0.909 > "$log" 2>&1
+  "$SIMULATE" rtl "$bench_top" "$@" $MODELS $bench_files $monitor $run +gate_monitor +period_ns=$period > "$log" 2>&1
   status=$?
-  if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && grep -q '^LQ-record gates: [0-9]* clock-gate cells' "$log"; then
+  if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && grep -q 'gates: [0-9]* clock-gate cells' "$log"; then
     echo "gate-enable: pass $run"
   else
     grep -m 3 -E 'ERROR|FAIL' "$log"

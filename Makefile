@@ -36,7 +36,7 @@ CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC)
 # block files that every session of the place-and-route program reads through flow/common.tcl
 BLOCK_SHARED = $(BLOCK_SETTINGS) $(LAYER_RC)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad equiv equiv-bad model ci signoff release ir-map views views-sdc-check views-sdc-check-bad clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad margins-write risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad equiv equiv-bad model ci signoff release ir-map views views-sdc-check views-sdc-check-bad clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -91,11 +91,11 @@ $(eval $(call pnr_stage,pdn,2_2_pdn,$(STAMPS)/floorplan.ok,$(B)/2_1_floorplan.od
 $(eval $(call pnr_stage,scan_swap,2_3_scan,$(STAMPS)/pdn.ok,$(B)/2_2_pdn.odb,$(B)/2_3_scan.odb,))
 $(eval $(call pnr_stage,place_global,3_1_gpl,$(STAMPS)/scan_swap.ok,$(B)/2_3_scan.odb,$(B)/3_1_gpl.odb,))
 $(eval $(call pnr_stage,scan_stitch,3_2_stitch,$(STAMPS)/place_global.ok,$(B)/3_1_gpl.odb,$(B)/3_2_stitch.odb,))
-$(eval $(call pnr_stage,place_detail,3_3_place,$(STAMPS)/scan_stitch.ok,$(B)/3_2_stitch.odb,$(B)/3_3_place.odb $(B)/3_3_place.def,$(MARGINS)))
-$(eval $(call pnr_stage,cts,4_cts,$(STAMPS)/place_detail.ok,$(B)/3_3_place.odb,$(B)/4_cts.odb,$(MARGINS)))
-$(eval $(call pnr_stage,route_global,5_1_grt,$(STAMPS)/cts.ok,$(B)/4_cts.odb,$(B)/5_1_grt.odb,$(MARGINS)))
+$(eval $(call pnr_stage,place_detail,3_3_place,$(STAMPS)/scan_stitch.ok,$(B)/3_2_stitch.odb,$(B)/3_3_place.odb $(B)/3_3_place.def,$(MARGINS) $(SETUP_MARGINS)))
+$(eval $(call pnr_stage,cts,4_cts,$(STAMPS)/place_detail.ok,$(B)/3_3_place.odb,$(B)/4_cts.odb,$(MARGINS) $(SETUP_MARGINS)))
+$(eval $(call pnr_stage,route_global,5_1_grt,$(STAMPS)/cts.ok,$(B)/4_cts.odb,$(B)/5_1_grt.odb,$(MARGINS) $(SETUP_MARGINS)))
 $(eval $(call pnr_stage,route_detail,5_2_route,$(STAMPS)/route_global.ok,$(B)/5_1_grt.odb,$(B)/5_2_route.odb,))
-$(eval $(call pnr_stage,route_eco,5_3_eco,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/5_3_eco.odb,$(ROUTE_REPAIR_HOOK) $(MARGINS)))
+$(eval $(call pnr_stage,route_eco,5_3_eco,$(STAMPS)/route_detail.ok,$(B)/5_2_route.odb,$(B)/5_3_eco.odb,$(ROUTE_REPAIR_HOOK) $(MARGINS) $(SETUP_MARGINS)))
 $(eval $(call pnr_stage,finish,6_final,$(STAMPS)/route_eco.ok,$(B)/5_3_eco.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v,))
 
 # layout merged with the cells' GDS by KLayout
@@ -234,8 +234,9 @@ ROUTED = STAGE=routed INPUT=$(B)/5_3_eco.odb
 layer-rc: $(STAMPS)/route_eco.ok
 	$(ROUTED) $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc.log
 
+# FIT_SOURCE names the run and commit of the build in the generated file's header
 layer-rc-write: $(STAMPS)/route_eco.ok
-	$(ROUTED) LAYER_RC_WRITE=$(LAYER_RC) $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc_write.log
+	$(ROUTED) LAYER_RC_WRITE=$(LAYER_RC) FIT_SOURCE="$(FIT_SOURCE)" $(PNR) scripts/layer_rc.tcl 2>&1 | tee $(LOGS)/layer_rc_write.log
 
 # the check must fail on an M4 capacitance 10% over the fit
 layer-rc-bad: $(STAMPS)/route_eco.ok
@@ -261,6 +262,10 @@ stage-drift-slacks: $(STAMPS)/route_eco.ok
 
 stage-drift: stage-drift-slacks
 	$(ROUTED) $(PNR) scripts/stage_drift.tcl 2>&1 | tee $(LOGS)/stage_drift.log
+
+# the block's setup margins from the stage drift table of this build, each its 95th-percentile loss plus 10%
+margins-write: stage-drift
+	tclsh scripts/margins_write.tcl $(B)/reports/stage_drift.txt $(SETUP_MARGINS) "$(SETUP_MARGIN_FLOORS)" "$(FIT_SOURCE)"
 
 # the check must fail on setup margins of zero
 stage-drift-bad: stage-drift-slacks

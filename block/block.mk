@@ -29,6 +29,12 @@ MACRO_PLACEMENT = $(BLOCK)/macro_placement.tcl
 
 # stage margins and unit RC of the layers, both measured on this block
 MARGINS = $(BLOCK)/margins.tcl
+SETUP_MARGINS = $(BLOCK)/setup_margins.tcl
+
+# least setup margin of a stage, in ps, whatever its measured drift
+# The clock-tree margin stays at the 50 ps set over the 46 ps that run 6 measured before the estimates took the
+# extraction rules, because a tree with fewer hold buffers or another skew can lose more than the 16 ps of run 9.
+SETUP_MARGIN_FLOORS = {clock tree} 50
 LAYER_RC = $(BLOCK)/layer_rc.tcl
 
 # the kit has no layout for the register files, which stay empty cells in the GDS

@@ -1,12 +1,5 @@
-# setup margins of the stages before extraction, in ps
-# Each covers the 95th-percentile loss of slack from its stage to extracted routing in the stage drift table,
-# with the estimates from the extraction rules. Run 8 lost 150 ps from placement, 16 ps from the clock tree and
-# 16 ps from global route. Placement is timed with ideal clocks, so most of its loss comes with the tree: the
-# hold buffers in front of the macro inputs, the earlier clock at the clock gates' enables, and the dispatch row
-# registers. The clock-tree margin stays at the 50 ps that run 6 measured without the rules.
-set place_setup_margin 165
-set cts_setup_margin 50
-set grt_setup_margin 20
+# setup margins of the stages before extraction, generated from the measured drift to extracted routing
+source [file join [file dirname [info script]] setup_margins.tcl]
 
 # hold margins, in ps
 set cts_hold_margin 5

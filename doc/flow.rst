@@ -23,7 +23,8 @@ File                            Contents
                                 as Tcl variables
 ``block/macro_placement.tcl``   the floorplan's macro groups, found by instance name, and their placement
 ``block/pin_order.tcl``         the generator of the pin order (``tclsh block/pin_order.tcl [FILE]``)
-``block/margins.tcl``           setup, hold, slew and capacitance margins of the repairs
+``block/margins.tcl``           hold, slew and capacitance margins of the repairs, and the setup margins
+``block/setup_margins.tcl``     setup margins of the stages, written by ``make margins-write``
 ``block/layer_rc.tcl``          unit resistance and capacitance of each layer, written by ``make layer-rc-write``
 ``design.json``                 the top, the RTL files in reading order, the clocks, resets and macros, which the
                                 sign-off command reads as well
@@ -256,9 +257,14 @@ after the clock tree and after global route, each on its own estimate, and on ex
 the 2,000 worst extracted endpoints it gives each stage's loss of slack to extraction. A stage passes when its
 setup margin in ``MARGINS`` is at least its 95th-percentile loss and at least 95% of the endpoints are matched by
 name. The table goes to ``reports/stage_drift.txt`` and the slacks to ``stage_drift/``. The margins of rfp are
-derived in the specification (*Register-file prefetch unit (rfp)*, Wire estimates and stage margins). On a new
-block the margins are set at or above the losses of that table, the flow is run again from placement, and the
-check must pass on the new routing. The hold, slew and capacitance margins are not measured by the check.
+derived in the specification (*Register-file prefetch unit (rfp)*, Wire estimates and stage margins).
+``make margins-write`` writes the setup margins into ``SETUP_MARGINS`` from that table: each is the stage's
+95th-percentile loss plus 10%, rounded up to 5 ps, and at least its floor in ``SETUP_MARGIN_FLOORS``. On a new
+block the margins are written from a first routed run, the file is committed, the flow is run again from
+placement, and the check must pass on the new routing. The hold, slew and capacitance margins stay in
+``MARGINS`` and are not measured by the check. Both generated files name in their first line the run that they
+came from, which ``FIT_SOURCE`` gives to ``make layer-rc-write`` and ``make margins-write`` (for example
+``FIT_SOURCE=", run 10 at commit aebbe37"``).
 
 The bad cases ``layer-rc-bad``, ``slack-correlation-bad`` and ``stage-drift-bad`` must fail on a scaled layer, on
 estimates without the extraction rules and on zero margins.

@@ -783,7 +783,7 @@ core           123.228 x 248.670     30,643 (2,282 sites x 921 rows)
 die            125.388 x 250.830     31,451
 =============  ====================  ===========================
 
-The floorplan script states these figures rather than deriving them again,
+The block settings of the flow state these figures rather than deriving them again,
 so that a later synthesis or ECO cannot move the die. The specification's
 limit on the die area is 31,452 um\ :sup:`2`. The floorplan check holds the
 placed design to the outline and reports the starting utilization that it

@@ -36,7 +36,7 @@ CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC)
 # block files that every session of the place-and-route program reads through flow/common.tcl
 BLOCK_SHARED = $(BLOCK_SETTINGS) $(LAYER_RC)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad margins-write risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad equiv equiv-bad model ci signoff release ir-map views views-sdc-check views-sdc-check-bad clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad margins-write risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad equiv equiv-bad model ci signoff release correlation-record ir-map views views-sdc-check views-sdc-check-bad clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -407,6 +407,12 @@ release:
 	@! grep -q '^[^#[:space:]]' signoff/pending || { echo "release: signoff/pending has open items" >&2; exit 1; }
 	rm -rf $(B)
 	$(MAKE) signoff SIGNOFF_ARGS="--release --record -j $(THREADS)"
+
+# correlation record of requirements 5 and 6 from this build's own checks, as runs/rNN_correlation.rst
+correlation-record:
+	@test -n "$(RUN)" || { echo "correlation-record: set RUN, such as RUN=11" >&2; exit 1; }
+	python3 scripts/correlation_record.py $(B)/reports $(RUN) $$(git rev-parse --short HEAD) \
+	  runs/r$$(printf %02d $(RUN))_correlation.rst
 
 # static drop maps of the last sign-off run for its record, as IR_MAP_VDD.png and IR_MAP_VSS.png
 ir-map:

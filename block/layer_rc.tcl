@@ -2,12 +2,12 @@
 # layers M2 to M7 are fitted, the others and the vias keep the values set before
 
 set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1.00000e-10
-set_layer_rc -layer M2 -resistance 2.96159e-02 -capacitance 2.23296e-01
-set_layer_rc -layer M3 -resistance 3.12600e-02 -capacitance 1.81223e-01
-set_layer_rc -layer M4 -resistance 1.80219e-02 -capacitance 2.00875e-01
-set_layer_rc -layer M5 -resistance 1.89791e-02 -capacitance 1.94889e-01
-set_layer_rc -layer M6 -resistance 1.18509e-02 -capacitance 1.87125e-01
-set_layer_rc -layer M7 -resistance 1.25096e-02 -capacitance 1.97165e-01
+set_layer_rc -layer M2 -resistance 2.96079e-02 -capacitance 2.21526e-01
+set_layer_rc -layer M3 -resistance 3.12590e-02 -capacitance 1.80160e-01
+set_layer_rc -layer M4 -resistance 1.80279e-02 -capacitance 1.96278e-01
+set_layer_rc -layer M5 -resistance 1.89806e-02 -capacitance 1.90926e-01
+set_layer_rc -layer M6 -resistance 1.18499e-02 -capacitance 1.79727e-01
+set_layer_rc -layer M7 -resistance 1.25086e-02 -capacitance 1.88590e-01
 set_layer_rc -layer M8 -resistance 8.40000e-03
 set_layer_rc -layer M9 -resistance 8.90000e-03
 
@@ -20,5 +20,5 @@ set_layer_rc -via V6 -resistance 8.20000e-03
 set_layer_rc -via V7 -resistance 8.20000e-03
 set_layer_rc -via V8 -resistance 6.30000e-03
 
-set_wire_rc -signal -resistance 2.16363e-02 -capacitance 1.95698e-01
-set_wire_rc -clock -resistance 1.36103e-02 -capacitance 1.92668e-01
+set_wire_rc -signal -resistance 2.22181e-02 -capacitance 1.91600e-01
+set_wire_rc -clock -resistance 1.36664e-02 -capacitance 1.85498e-01

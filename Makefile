@@ -400,13 +400,14 @@ signoff: finish views
 	exit $$status
 
 # release: the whole flow from an empty build of a clean checkout, every own check, then the sign-off command
-# with the release bars, which fail on any open item; the run renews runs/signoff.csv
+# with the release bars, which fail on any open item and compare the figures with runs/signoff.csv; that file
+# must come from an earlier make signoff SIGNOFF_ARGS=--record on the same layout
 release:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain --untracked-files=normal)" || \
 	  { echo "release: the checkout has changes; a release builds one commit as committed" >&2; exit 1; }
 	@! grep -q '^[^#[:space:]]' signoff/pending || { echo "release: signoff/pending has open items" >&2; exit 1; }
 	rm -rf $(B)
-	$(MAKE) signoff SIGNOFF_ARGS="--release --record -j $(THREADS)"
+	$(MAKE) signoff SIGNOFF_ARGS="--release -j $(THREADS)"
 
 # correlation record of requirements 5 and 6 from this build's own checks, as runs/rNN_correlation.rst
 correlation-record:

@@ -27,8 +27,19 @@ LQ-record fields read for training (``u_dispatch.tr_key`` and ``tr_ctx``, 41). O
 (``tr_key[31]``, +61.9 ps) the same path has 10 to 25% more capacitance on its longer nets in the global-route
 estimate than on extraction, so each stage is slower there. Timed against the routing before the routed repair,
 on the same netlist as the estimate, 94.2% lie within 25 ps, so the 922 hold buffers and 114 resized cells of the
-repair are not the cause. The estimate's excess on these nets was not explained, and the check is listed in
-``signoff/pending`` with its figure.
+repair are not the cause. The global routes of these nets are longer than their detailed routes, which the
+estimate follows::
+
+   net       driver          global route   detailed route
+   net198    rebuffer198     106.59 um      90.57 um
+   net21130  rebuffer22118    79.80 um      73.69 um
+   net12952  rebuffer12952    54.15 um      43.29 um
+   _091803_  _164831_         44.46 um      39.35 um
+
+The global router detours these nets around the gcells that its layer adjustments and the bars over the macro pin
+columns make scarce, and the detailed router finds shorter tracks. The check is listed in ``signoff/pending`` with
+its figure. The next attempt is to lower the global-route adjustments on the crowded layers, judged on this table
+at global route.
 
 Sign-off
 --------

@@ -36,10 +36,9 @@ estimate follows::
    net12952  rebuffer12952    54.15 um      43.29 um
    _091803_  _164831_         44.46 um      39.35 um
 
-The global router detours these nets around the gcells that its layer adjustments and the bars over the macro pin
-columns make scarce, and the detailed router finds shorter tracks. The check is listed in ``signoff/pending`` with
-its figure. The next attempt is to lower the global-route adjustments on the crowded layers, judged on this table
-at global route.
+Why the global router takes the longer paths was not read. Its layer adjustments and the bars over the macro pin
+columns both take capacity from it, and the next attempt is to lower the adjustments on the crowded layers and
+judge the result on this table at global route. The check is listed in ``signoff/pending`` with its figure.
 
 Sign-off
 --------

@@ -997,27 +997,32 @@ Before extraction the flow estimates wires from the kit's extraction rules
 where the place-and-route program can forecast extraction from them (Tools,
 Wire estimates). Per-layer unit resistance and capacitance, fitted to
 OpenRCX extraction of this block's routed signal nets, stand in for a program
-that cannot, and each layer must lie within 5% of the fit. On run 8 the
-global-route estimate was within 25 ps of extracted setup slack on 97.5% of
-the 2,000 worst endpoints (95% required).
+that cannot, and each layer must lie within 5% of the fit. The
+global-route estimate must lie within 25 ps of extracted setup slack on 95%
+of the 2,000 worst endpoints. It did on 97.5% in run 9 and 95.5% in run 10,
+and on 93.5% in run 11, where the global routes of some long nets came out
+5 to 25% longer than their detailed routes (run 11 record).
 
 Each stage before extraction repairs setup to a margin that covers the
 95th-percentile loss of slack from that stage to extracted routing, over the
-2,000 worst endpoints after routing:
+2,000 worst endpoints after routing. Each margin is that loss plus 10%,
+rounded up to 5 ps, and the clock-tree margin is at least 50 ps. The flow
+reads the margins measured on run 10:
 
-==============  ====================  ==================  ==========
-Stage           Timed with            Loss, run 8 (ps)    Margin (ps)
-==============  ====================  ==================  ==========
-placement       ideal clocks          150                 165
-clock tree      propagated clocks     16                  50
-global route    propagated clocks     16                  20
-==============  ====================  ==================  ==========
+==============  ====================  =================  ===========  =================
+Stage           Timed with            Loss, run 10 (ps)  Margin (ps)  Loss, run 11 (ps)
+==============  ====================  =================  ===========  =================
+placement       ideal clocks          195.2              215          196.6
+clock tree      propagated clocks     26.4               50           10.0
+global route    propagated clocks     25.6               30           13.2
+==============  ====================  =================  ===========  =================
 
 Placement loses most, because the tree that follows puts hold buffers in front
-of the macro inputs and clocks the clock gates ahead of their registers. The
-clock-tree margin was set over the 46 ps that run 6 measured before the
-estimates took the extraction rules, and was kept. Repair on the extracted routing keeps a
-setup margin of 5 ps and a hold margin of 3 ps.
+of the input port registers and clocks the macros and the clock gates ahead
+of their registers. The floor of the clock-tree margin is the 50 ps set over
+the 46 ps that run 6 measured before the estimates took the extraction rules.
+Repair on the extracted routing keeps a setup margin of 5 ps and a hold
+margin of 3 ps.
 
 Hold buffers
 ------------

@@ -1,5 +1,5 @@
 Run 10: fewer hold buffers, and new stage margins
-================================================
+=================================================
 
 Run 9 placed 114,005 cells for 90,523 synthesized, and 8,308 of them were hold buffers in the final layout. Run 10
 is ``make release`` at commit aebbe37 from an empty build, after two changes to the clock-tree stage that the

@@ -12,15 +12,15 @@ Cause
 The tree stage now reports its hold buffers by the first pin that each one serves. Run 9's final layout,
 classified by the same report:
 
-=======================  ======  ======
+=======================  =======  ======
 Pin served               Buffers  Pins
-=======================  ======  ======
+=======================  =======  ======
 scan input               6,266   5,784
 input port register        920     724
 macro input                944     707
 register data               57      30
 other                      121   1,070
-=======================  ======  ======
+=======================  =======  ======
 
 The scan inputs dominated. The chains were stitched by location before the tree was built, in strips a few
 microns wide, so successive flops of a chain mostly hung on different leaf nets: 9,649 of the 17,363 paths

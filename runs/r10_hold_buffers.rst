@@ -13,13 +13,13 @@ The tree stage now reports its hold buffers by the first pin that each one serve
 classified by the same report:
 
 =======================  =======  ======
-Pin served               Buffers  Pins
+Pin served               Buffers    Pins
 =======================  =======  ======
-scan input               6,266   5,784
-input port register        920     724
-macro input                944     707
-register data               57      30
-other                      121   1,070
+scan input                 6,266   5,784
+input port register          920     724
+macro input                  944     707
+register data                 57      30
+other                        121   1,070
 =======================  =======  ======
 
 The scan inputs dominated. The chains were stitched by location before the tree was built, in strips a few

@@ -387,6 +387,13 @@ must last at least the minimum length that the specification gives
 samples ``rst_n`` low and high, as defined there, the core is in reset from
 cycle t+3 to cycle u+2.
 
+At power-up every register holds an unknown value. Both resets must start
+together, and ``rst_n`` must stay low until the register-port reset has acted,
+at least four ``clk_reg`` cycles (20 ns) after ``rst_reg_n`` falls. A request
+that the register port's power-up state holds is otherwise carried out by the
+core when its reset ends, with held address and data that nobody wrote, as the
+first case of the table in `Register access across a reset`_ says.
+
 Core reset and the west edge
 ----------------------------
 

@@ -94,6 +94,7 @@ module rfp_tb;
   localparam int RESET_SYNC_EDGES = 3;
   localparam int CORE_RESET_MIN = 13;
   localparam int REG_RESET_MIN = 3;
+  localparam int POWER_UP_CORE_RESET = 26;
   localparam int SWEEP_CYCLES = 128;
   localparam int MIN_DISTANCE = 4;
 
@@ -320,10 +321,12 @@ module rfp_tb;
       reg_reset_length = REG_RESET_MIN;
     end
     else begin
+      // At power-up the core reset lasts until the register-port reset has acted, so that a request left in
+      // the register port's power-up state cannot reach the core (interface document, Resets).
       rst_n = 1'b0;
       rst_reg_n = 1'b0;
       core_reset_start = 1;
-      core_reset_length = 8;
+      core_reset_length = POWER_UP_CORE_RESET;
       reg_reset_start = 1;
       reg_reset_length = REG_RESET_MIN;
     end

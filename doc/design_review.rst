@@ -8,7 +8,11 @@ fixed in the plan without easing a requirement. R14 to R16 come from a second
 review of the corrected plan, and R17 was found in the RTL by the testbench's
 random run with seed 2. Every fix is built in the RTL or stated in the
 interface rules. The last column says which test or run covers each case
-and whether it has been run; the whole sign-off run has not.
+and its result. The testbench runs named there are the twelve runs of the
+sign-off command's bench check, which passed in run 12, the whole sign-off
+run of commit fdf9570 from an empty build, and in CI. The protocol models
+ran with ``make model`` at commit d78ffff: the message model reached 82,664
+states and the pipeline model 72,706, with no error.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +171,10 @@ and whether it has been run; the whole sign-off run has not.
        input +6.0 ps (run 4). With the tree margin from the stage drift,
        6,308 hold buffers, 779 at macro inputs, worst +10.3 ps (run 7), and
        6,295 hold buffers, 932 at macro inputs, worst +8.8 ps (run 9).
+       With the scan chains walked again by leaf net and the macro clocks
+       a stage early, 2,879 after the tree, 601 at macro inputs, worst
+       +19.1 ps (run 10), and 3,791 in the final layout against 8,308
+       (run 10 record).
    * - R14
      - serious
      - A store has generated its address and waits in the store queue. A

@@ -9,7 +9,8 @@ sign-off deck's markers in the windows it drew. Cells count placed standard cell
 is the placer's movable cell area (run 1: synthesized cells and the standard-cell share of the synthesized area).
 
 The RTL is frozen at commit a157ee0, the last RTL change, from run 5 on. The die outline that the starting
-utilization of 62% gives is 125.388 x 250.830 um (core 123.228 x 248.670 um, inset 1.08 um). A later RTL change
+utilization of 62% gave at RTL freeze is 125.388 x 250.830 um (core 123.228 x 248.670 um, inset 1.08 um), and
+the block's settings state it from run 10 on. A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
 
 .. csv-table::
@@ -17,6 +18,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
    :header-rows: 1
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
-``--record`` (run 9), against which the next run's figures are compared. ``r09_ir_VDD.png`` and ``r09_ir_VSS.png``
-are drawn by ``make ir-map`` from that run's node voltages, and ``r09_route.png`` by ``make image-route``, reduced to
-half size.
+``--record`` (run 12), against which a release run of the same layout compares its figures. ``r12_floorplan.png``
+is drawn by ``make floorplan-picture`` from run 12's final DEF, and ``r12_route.png`` by ``make image-route``,
+reduced to half size. ``r12_correlation.rst`` is written by ``make correlation-record RUN=12`` from run 12's
+own checks. ``r09_ir_VDD.png`` and ``r09_ir_VSS.png`` are drawn by ``make ir-map`` from run 9's node voltages.

@@ -69,7 +69,10 @@ are written in a session that loads that corner alone, so that no value of the o
      - any
      - ``shift``
      - the scan-shift constraints, stand-alone in the same way
-     - as for ``func``. No capture mode is constrained.
+     - as for ``func``. No capture mode is constrained. OpenSTA passes no clock through a clock-gating cell
+       whose test enable is held at 1, so read by it the file leaves 14,950 endpoints behind clock gates
+       unconstrained (14,184 with the project's own constraints, ``make views-sdc-check`` in run 12). The sign-off
+       command times them.
    * - ``6_final.v``
      - any
      - any
@@ -326,62 +329,63 @@ The following figures are not in any report of the block:
 Run figures
 ===========
 
-The figures below come from run 9, which rebuilt the block with ``make signoff`` from an empty build folder at
-commit 24d83c0, and on whose build the sign-off command gave SIGNOFF PASS in both modes at both corners (the
-record of run 9). A later sign-off run replaces this table, and the sections above refer to it rather than repeat
-its figures.
+The figures below come from run 12, which rebuilt the block with ``make signoff`` from an empty build folder at
+commit fdf9570. The sign-off command gave SIGNOFF FAIL on that build, on two gate-level runs that the
+testbench's order of the resets at power-up caused (the record of run 12), and passed every other check in both
+modes at both corners. A later sign-off run replaces this table, and the sections above refer to it rather than
+repeat its figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 44 20
 
    * - Figure
-     - Run 9
+     - Run 12
      - Source
    * - setup slack, ``func`` at SS
-     - +57.9 ps, total negative slack 0
+     - +59.2 ps, total negative slack 0
      - sign-off
    * - setup slack, ``shift`` at SS
-     - +506.6 ps
+     - +502.1 ps
      - sign-off
    * - hold slack, both modes at FF
-     - +8.5 ps
+     - +9.3 ps
      - sign-off
    * - mean clock arrival at the registers, final layout, SS / TT / FF
-     - ``clk`` 319.7 / 236.6 / 190.0 ps, ``clk_reg`` 349.6 / 258.7 / 205.0 ps
+     - ``clk`` 323.2 / 241.7 / 195.6 ps, ``clk_reg`` 331.3 / 244.9 / 193.8 ps
      - sign-off
    * - port registers against that mean, SS
-     - ``clk`` within 10.7 ps, ``clk_reg`` within 1.1 ps
+     - within 18.0 ps
      - sign-off
    * - mean clock arrival at the registers after the clock tree, SS / FF
-     - ``clk`` 347.6 / 209.0 ps, ``clk_reg`` 355.3 / 208.1 ps
+     - ``clk`` 345.4 / 211.3 ps, ``clk_reg`` 338.8 / 198.0 ps
      - clock report, ``make cts``
    * - ``clk_reg`` root delay
-     - 11 x ``BUFx4_ASAP7_75t_L``
+     - 10 x ``BUFx4_ASAP7_75t_L``
      - clock report, ``make cts``
    * - scan flops
      - 17,380
-     - scan chain report, ``make place``
+     - scan chain report, ``make cts``
    * - chain lengths
      - chains 0 to 3: 1,087 flops each, chains 4 to 15: 1,086 flops each
-     - scan chain report, ``make place``
+     - scan chain report, ``make cts``
    * - chain with the ``clk_reg`` flops
      - chain 11: 1,006 ``clk`` flops, the latch ``scan_lockup_11``, then 80 ``clk_reg`` flops
-     - scan chain report, ``make place``
+     - scan chain report, ``make cts``
    * - power at TT on the workload run, ``func``
-     - 62.53 mW, of which the register files 31.24 mW (estimate)
+     - 65.01 mW, of which the register files 31.24 mW (estimate)
      - sign-off
    * - static drop, VDD
-     - 0.87% (6.09 mV), worst at (71.3, 104.5) um among the standard cells (estimate)
+     - 0.76% (5.33 mV), worst at (1.35, 95.31) um (estimate)
      - sign-off
    * - static drop, VSS
-     - 1.60% (11.19 mV), worst at (111.5, 247.9) um at the north end of the predictor macro columns (estimate)
+     - 1.63% (11.4 mV), worst at (111.51, 247.86) um at the north end of the predictor macro columns (estimate)
      - sign-off
    * - feed points of the drop analysis
      - 50 VDD under 15 pads, 28 VSS under 8 pads
      - ``make power-sources``
    * - extracted signal nets, wire capacitance
-     - 116,535 nets, 171.2 pF at SS, TT and FF
+     - 171.5 pF at SS, TT and FF
      - sign-off
    * - DRC and LVS
      - pass, the DRC deck on 68 of the die's 338 windows

@@ -6,44 +6,69 @@ prediction. One unit serves each performance core of a phone SoC. It is one flat
 18 register-file macros (twelve for the stride and context predictors, six for the buffer) and `ENTRIES` = 32
 buffer entries, and it is closed with the project's own Tcl flow driven by make.
 
-<img src="runs/r09_route.png" width="160" alt="routed layout of rfp, signal layers M2 to M7">
+<img src="runs/r12_floorplan.png" width="160" alt="floorplan of rfp in run 12: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
+
+The picture is run 12's final layout: standard-cell density in grey, the six buffer macros (red) in two columns
+in the west half, the eight stride (blue) and four context (orange) predictor macros in the east half, and the
+pins of the west and north edges coloured by interface.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules are in
 [doc/interface.rst](doc/interface.rst), the hand-off is described in [doc/integration.rst](doc/integration.rst),
-and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
+the flow and what a block supplies to it in [doc/flow.rst](doc/flow.rst), and the review of the plan is
+[doc/design_review.rst](doc/design_review.rst).
+
+All figures below come from run 12, `make signoff SIGNOFF_ARGS="--record -j 8"` on a clean checkout of commit
+fdf9570 in an empty build folder (record in [runs/r12_signoff.rst](runs/r12_signoff.rst)), unless the row says
+otherwise.
+
+| Target | Specification | Measured, run 12 |
+|---|---|---|
+| Core clock, SS 0.63 V 100 C, `func` | 909 ps | +59.2 ps setup, TNS 0; +225.1 ps at FF; sign-off |
+| Scan shift, `shift` | 10 ns | +502.1 ps setup at SS; sign-off |
+| Hold, both modes | met at SS and FF | +24.0 ps at SS, +9.3 ps at FF; sign-off |
+| Setup / hold uncertainty | 25 / 8 ps | in both SDC files |
+| Port registers against the mean arrival | within the sign-off limit of 45.5 ps | within 18.0 ps at SS; sign-off |
+| Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um, 31,451 um2 |
+| Starting utilization | 62% | 62.6% |
+| SLVT share | at most 32% of cells | 10.1% of the placed cells, 7.8% of the final ones |
+| Cell count | about 80,000 placed | 109,937 placed at `ENTRIES` = 32, 90,523 synthesized |
+| Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 in the workload run; sign-off bench |
+| Static IR drop | 3% per rail | VDD 0.76%, VSS 1.63% (estimate, typical-only SRAM model); sign-off |
+| SRAM power for analysis | 31.2 mW | 31.24 mW of 65.01 mW (estimate); sign-off |
+| Layer RC against extraction | within 5% per layer | M2 to M7 within 1.7% |
+| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | **93.5%, missed** (pending) |
+| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 196.6 ps, clock tree 50 / 10.0 ps, global route 30 / 13.2 ps |
+| Detailed route | no router violation | 0, and 0 antenna violations |
+| DRC, LVS | no class beyond a stock block's | pass, pass; sign-off |
+| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF FAIL**, 27 passed, failed: gatesim |
 
 ## Status
 
-The block is signed off on run 9. `make signoff` rebuilt it from an empty build folder at commit 24d83c0, and
-every own check of the project passed, including the unit RC against extraction, global-route against extracted
-slack and the stage margins. The sign-off command then gave SIGNOFF PASS on that build, both modes at both
-corners, at commit 088132f, whose only change is its longer time-outs. Its first start was stopped by an error in
-starting a bench, and its second ran out of time in the constraint audit (run 9 record). The RTL is frozen at commit a157ee0. CI runs the flow at full size through fill and the GDS, and a clean
-build at commit 7aea736 gave the same final DEF. The die is 125.388 x 250.830 um, and the hand-off views are
-built by `make views`. No item is pending. The placed cell count stays above the estimate of 80,000 at the
-smallest `ENTRIES` that keeps the workload's predictions (run 3 record).
+The block is not signed off, and release 1.0 has not been made. Run 12 rebuilt the block from an empty build at
+commit fdf9570 and gave SIGNOFF FAIL, with every check passed but the gate-level simulation, where two runs of
+the final netlist from one random start took a request from the register port's power-up state. That was the
+testbench's order of the resets at power-up, and the interface document now states the order that the
+testbench keeps (commit 3eadea9). The sign-off command's bench and gate-level checks were run again on run 12's
+build with that testbench (run 12 record). A whole sign-off run of one commit with the new testbench has not
+been made.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, `func` | 909 ps | +57.9 ps setup, +8.5 ps hold (FF), TNS 0, sign-off | run 9 |
-| Scan shift, `shift` | 10 ns | +506.6 ps setup, +8.5 ps hold (FF), sign-off | run 9 |
-| Setup / hold uncertainty | 25 / 8 ps | in both SDC files | |
-| Port registers against the mean arrival | 5% of the period or 30 ps | within 10.7 ps, sign-off | run 9 |
-| Starting utilization | 62% | 62.6% | run 9 |
-| SLVT share | at most 32% of cells | 9.8% of the placed cells, 8.9% of the final ones | run 9 |
-| Cell count | about 80,000 placed | 114,005 placed at ENTRIES = 32, 90,523 synthesized | run 9 |
-| Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 in the workload run | sign-off bench, run 9 |
-| Static IR drop | 3% per rail | VDD 0.87%, VSS 1.60% (estimate: typical-only SRAM model) | run 9 |
-| SRAM power for analysis | 31.2 mW | 31.24 mW of 62.53 mW | run 9 |
-| Layer RC against extraction | within 5% per layer | M2 to M7 within 2.9% | run 9 |
-| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 97.5% | run 9 |
-| Stage margins from the drift | each at least its 95th-percentile loss | placement 165 / 150 ps, clock tree 50 / 16 ps, global route 20 / 16 ps | run 9 |
-| Detailed route | no router violation | 0, and 0 antenna violations | run 9 |
-| DRC, LVS | no class beyond a stock block's | pass, pass | run 9 |
-| Sign-off | SIGNOFF PASS, both modes, both corners | SIGNOFF PASS (28 passed) | run 9 |
+The global-route estimate misses its correlation target: 93.5% of the 2,000 worst endpoints lie within 25 ps of
+extracted slack, against 95%, because the global routes of some long nets come out 5 to 25% longer than their
+detailed routes (run 11 record). The item stands in [signoff/pending](signoff/pending). Until it is closed,
+`make release` refuses to run, since a release may have nothing open.
 
-Timing of paths through the register files rests on their typical-only Liberty and is an estimate, and so do the
-power and drop figures.
+The sign-off mutant check catches 29 of 30 mutants and 18 of 20 in control logic. Survivors 92 and 95 only open
+an LQ-record clock gate more often than needed, and the sign-off bench may not reach inside the design, so the
+own check `make gate-enable-sim` runs the bench with a monitor on every clock gate, which fails every run with
+the gates left open. Survivor 20 can only be seen by an AGU address earlier than the interface allows, and the
+testbench asserts that rule on its own stimulus.
+
+Hold repair leaves 4,174 hold buffers in the final layout of run 11 and 12, against 8,308 in run 9, after the scan
+chains were walked again by leaf clock net and the macro clocks moved a stage early (run 10 record); the
+specification breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking, Hold
+buffers). The placed count stays above the estimate of 80,000 at the smallest `ENTRIES` that keeps the
+workload's predictions (run 3 record). Figures that rest on the register files' typical-only model, their timing
+with its 10% derate, the power and the drop, are estimates.
 
 ## Building
 
@@ -51,22 +76,32 @@ power and drop figures.
 make synth | floorplan | place | cts | route | finish   # each stage up to that point, in build/
 make check check-route                                # own floorplan, scan, Vt, pin-order and routed checks
 make layer-rc slack-correlation stage-drift           # unit RC, slack correlation and stage margins
-make views                                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
+make layer-rc-write margins-write FIT_SOURCE=...      # write the block's layer values and setup margins
+make risk-paths                                       # worst setup path of each risk class, final layout
+make views views-sdc-check                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
+make floorplan-picture image-route                    # small floorplan picture, routed picture
 make ir-map IR_MAP=runs/r09_ir                        # drop maps of the last sign-off run
-make scan-sim xprop-sim                               # scan shift through every chain, four-state run
+make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock-gate enables
 make model                                            # Murphi models of the entry protocol (outside CI)
-make signoff                                          # the whole flow and the sign-off run
+make signoff SIGNOFF_ARGS=--record                    # the whole flow, every own check and the sign-off run
+make correlation-record RUN=N                         # correlation tables of this build into runs/
+make release                                          # clean build, own checks, sign-off with the release bars
 ```
 
-`ENTRIES` and `THREADS` (default 8) are make variables. A stage is redone when the content of its inputs changes, and the thread count is one of them, since results repeat exactly only at a fixed count.
-`build/` may be a link to a folder elsewhere; it is never committed.
+`ENTRIES` and `THREADS` (default 8) are make variables. A stage is redone when the content of its inputs
+changes, and the thread count is one of them, since results repeat exactly only at a fixed count. `build/` may be
+a link to a folder elsewhere; it is never committed. A release compares its figures with `runs/signoff.csv`, so a
+`make signoff SIGNOFF_ARGS=--record` of the same layout comes first, and `make release` refuses a checkout with
+changes or an open item in `signoff/pending`. This block's own inputs are in `block/`, and the flow manual says
+what another block supplies.
 
 ## Tests
 
 The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow at full size through fill and the GDS, the early sign-off
 check on the placed design, the floorplan, scan and routed-design checks, the scan shift simulation and the
-equivalence check of the final netlist, each own check also on a bad input. `make signoff` runs every own check
+equivalence check of the final netlist, and the bench with the clock-gate monitor, each own check also on a bad
+input. `make signoff` runs every own check
 and then the whole sign-off command, and fails on any miss that [signoff/pending](signoff/pending) does not list.
 
 ## Tools
@@ -74,4 +109,5 @@ and then the whole sign-off command, and fails on any miss that [signoff/pending
 Sign-off is the machine's `signoff` command, configured in [signoff/rfp.toml](signoff/rfp.toml) with the locked
 limits in `signoff/rfp.limits.toml`. Only SIGNOFF PASS counts as signed off. The synthesis, place-and-route,
 simulation and equivalence programs and the way each is called are listed in [tools/README.rst](tools/README.rst).
-The open tools used besides are OpenROAD (pictures), KLayout (GDS merge), Verilator and rumur.
+The open tools used besides are OpenROAD (pictures), OpenSTA (the views' constraint check), KLayout (GDS
+merge), Verilator and rumur.

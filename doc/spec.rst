@@ -766,9 +766,9 @@ Macro                   Count  Size (um)    Area (um\ :sup:`2`)
 ======================  =====  ===========  ===================
 
 At ``ENTRIES`` = 32 the block synthesizes to 90,523 cells and places as
-109,290 cells (15,709 um\ :sup:`2`) in run 10. The growth from synthesis is
+109,937 cells (15,711 um\ :sup:`2`) in run 12. The growth from synthesis is
 the clock trees, the port and repair buffers, the scan-out gates and the
-3,791 hold buffers that the next section breaks down. The count stays above
+4,174 hold buffers that the hold-buffer section breaks down. The count stays above
 the estimate of 80,000 placed cells, because 32 is the smallest size that
 keeps the workload's predictions (*Addresses and numbering*).
 
@@ -1029,16 +1029,16 @@ Hold buffers
 
 Hold repair runs at the fast corner in both modes, with the scan enable
 free, after the clock tree, after global route and on the extracted routing.
-The final layout of run 10 holds 3,791 hold buffers, against 8,308 in run 9:
+The final layout of run 12 holds 4,174 hold buffers, against 8,308 in run 9:
 
 ======================  ======  ======  ===============================================
-Pin served              Run 9   Run 10  Cause
+Pin served              Run 9   Run 12  Cause
 ======================  ======  ======  ===============================================
-scan input (``shift``)  6,266   1,762   skew between the leaf nets of successive flops
-input port register     920     1,283   minimum input delay of 0 at the mean arrival
-macro input             944     601     50 ps of hold on every macro input
-register data           57      55      skew between gated and free branches
-other                   121     90      buffers that also feed logic
+scan input (``shift``)  6,266   2,028   skew between the leaf nets of successive flops
+input port register     920     1,193   minimum input delay of 0 at the mean arrival
+macro input             944     649     50 ps of hold on every macro input
+register data           57      67      skew between gated and free branches
+other                   121     237     buffers that also feed logic
 ======================  ======  ======  ===============================================
 
 A buffer counts for the first pin that it reaches. The scan paths were the
@@ -1046,14 +1046,14 @@ largest class because the chains were stitched before the tree, so
 successive flops of a chain mostly hung on different leaf nets, and at the
 fast corner the clock-to-output of a scan flop does not cover the skew
 between two leaves. The chains are now walked again after the tree (*Scan*),
-which leaves 3,000 of the 17,363 paths between successive flops crossing
-between leaf nets, against 9,649.
+which leaves 2,862 of the 17,363 paths between successive flops crossing
+between leaf nets in run 12, against 9,164 before the walk.
 The macro clocks now run up to one stage ahead of the registers
 (*Clocks*), which meets much of the macros' 50 ps hold. The input port
 registers need their buffers because the specification's input budgets give
 a minimum delay of 0 at the mean clock arrival, so the hold time, the 8 ps
 uncertainty and the lateness of a port register behind the mean must all be
-covered inside the block. Their count rose from run 9 to run 10, and the
+covered inside the block. Their count rose from run 9 to run 12, and the
 cause was not read.
 
 Crossings

@@ -32,8 +32,16 @@ order in which the testbench released the resets, which the interface document d
 
 The interface document now requires ``rst_n`` to stay low at power-up until the register-port reset has acted,
 at least four ``clk_reg`` cycles after ``rst_reg_n`` falls, and the testbench holds it for 26 cycles (commit
-3eadea9). The bench and gate-level checks of the sign-off command were run again on run 12's build with that
-bench (below).
+3eadea9). The sign-off command's bench and gate-level checks then ran again on run 12's build with that
+testbench, from a checkout of commit 5a1845f (``signoff run signoff/rfp.toml --only bench,gatesim -j 8``)::
+
+   PASS  bench        16 of 16 items passed, 111 s
+   PASS  gatesim      24 of 24 items passed, 468 s
+   figures: ... bench_train_drops=622 bench_train_drop_percent=3.987 bench_cycles=3450
+
+The longer power-up reset moves the workload's figures: 622 training drops (3.987%) in 3,450 cycles against 652
+(4.179%) in 3,400, more than the 2% that a release allows against ``runs/signoff.csv``, so the next whole sign-off
+run must record again before a release.
 
 Figures
 -------
@@ -70,4 +78,5 @@ same, and no class lies under 45 ps.
 Not run
 -------
 
-No release run: a release needs ``signoff/pending`` empty.
+No release run: a release needs ``signoff/pending`` empty. No whole sign-off run has been made with the new
+testbench.

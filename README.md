@@ -48,9 +48,10 @@ The block is not signed off, and release 1.0 has not been made. Run 12 rebuilt t
 commit fdf9570 and gave SIGNOFF FAIL, with every check passed but the gate-level simulation, where two runs of
 the final netlist from one random start took a request from the register port's power-up state. That was the
 testbench's order of the resets at power-up, and the interface document now states the order that the
-testbench keeps (commit 3eadea9). The sign-off command's bench and gate-level checks were run again on run 12's
-build with that testbench (run 12 record). A whole sign-off run of one commit with the new testbench has not
-been made.
+testbench keeps (commit 3eadea9). With that testbench the sign-off command's bench and gate-level checks pass on
+run 12's build, 16 of 16 and 24 of 24 (run 12 record), but a whole sign-off run of one commit with it has not been
+made, and its workload figures differ from `runs/signoff.csv` by more than a release allows, so that run must
+record them again.
 
 The global-route estimate misses its correlation target: 93.5% of the 2,000 worst endpoints lie within 25 ps of
 extracted slack, against 95%, because the global routes of some long nets come out 5 to 25% longer than their

@@ -36,9 +36,11 @@ estimate follows::
    net12952  rebuffer12952    54.15 um      43.29 um
    _091803_  _164831_         44.46 um      39.35 um
 
-Why the global router takes the longer paths was not read. Its layer adjustments and the bars over the macro pin
-columns both take capacity from it, and the next attempt is to lower the adjustments on the crowded layers and
-judge the result on this table at global route. The check is listed in ``signoff/pending`` with its figure.
+Why the global router takes the longer paths was not found. Its layer adjustments are not the cause: a global
+route of run 12's clock-tree database with every adjustment halved (M2 0.15, M3 0.12, M4 0.10, M5 0.05, M7
+0.05) gave these nets 107.73, 82.08, 53.58 and 40.47 um, within 3% of the lengths above and still longer than
+their detailed routes. What is left to try is the gcell size of the global route and the bars over the macro pin
+columns, judged on this table. The check is listed in ``signoff/pending`` with its figure.
 
 Sign-off
 --------

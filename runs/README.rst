@@ -21,4 +21,5 @@ needs a reason from a report, a review or a failing test, named in its commit.
 ``--record`` (run 12), against which a release run of the same layout compares its figures. ``r12_floorplan.png``
 is drawn by ``make floorplan-picture`` from run 12's final DEF, and ``r12_route.png`` by ``make image-route``,
 reduced to half size. ``r12_correlation.rst`` is written by ``make correlation-record RUN=12`` from run 12's
-own checks. ``r09_ir_VDD.png`` and ``r09_ir_VSS.png`` are drawn by ``make ir-map`` from run 9's node voltages.
+own checks. ``r12_ir_VDD.png`` and ``r12_ir_VSS.png`` are drawn by ``make ir-map IR_MAP=runs/r12_ir`` from run 12's node
+voltages, and ``r09_ir_VDD.png`` and ``r09_ir_VSS.png`` in the same way from run 9's.

@@ -63,7 +63,7 @@ wire length                                      958,705 um            970,154 u
 router violations, DRC, LVS                      0, pass, pass         0, pass, pass
 ===============================================  ====================  ====================
 
-The power rose because the testbench now drives random fields on idle dispatch lanes and AGU pipes, so the
+The drop maps of both rails are ``r12_ir_VDD.png`` and ``r12_ir_VSS.png``. The power rose because the testbench now drives random fields on idle dispatch lanes and AGU pipes, so the
 workload toggles more of the input registers; the register files stay at the stated 31.2 mW. ``runs/signoff.csv``
 holds this run's figures.
 

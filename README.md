@@ -81,7 +81,7 @@ make layer-rc-write margins-write FIT_SOURCE=...      # write the block's layer 
 make risk-paths                                       # worst setup path of each risk class, final layout
 make views views-sdc-check                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
 make floorplan-picture image-route                    # small floorplan picture, routed picture
-make ir-map IR_MAP=runs/r09_ir                        # drop maps of the last sign-off run
+make ir-map IR_MAP=runs/r12_ir                        # drop maps of the last sign-off run
 make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock-gate enables
 make model                                            # Murphi models of the entry protocol (outside CI)
 make signoff SIGNOFF_ARGS=--record                    # the whole flow, every own check and the sign-off run

@@ -27,7 +27,7 @@ otherwise.
 | Scan shift, `shift` | 10 ns | +502.1 ps setup at SS; sign-off |
 | Hold, both modes | met at SS and FF | +24.0 ps at SS, +9.3 ps at FF; sign-off |
 | Setup / hold uncertainty | 25 / 8 ps | in both SDC files |
-| Port registers against the mean arrival | within the sign-off limit of 45.5 ps | within 18.0 ps at SS; sign-off |
+| Port registers against the mean arrival | within 5% of the period (45.5 ps) | within 18.0 ps at SS; sign-off |
 | Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um, 31,451 um2 |
 | Starting utilization | 62% | 62.6% |
 | SLVT share | at most 32% of cells | 10.1% of the placed cells, 7.8% of the final ones |
@@ -66,7 +66,7 @@ testbench asserts that rule on its own stimulus.
 
 Hold repair leaves 4,174 hold buffers in the final layout of run 11 and 12, against 8,308 in run 9, after the scan
 chains were walked again by leaf clock net and the macro clocks moved a stage early (run 10 record); the
-specification breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking, Hold
+specification breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking and timing, Hold
 buffers). The placed count stays above the estimate of 80,000 at the smallest `ENTRIES` that keeps the
 workload's predictions (run 3 record). Figures that rest on the register files' typical-only model, their timing
 with its 10% derate, the power and the drop, are estimates.

@@ -39,8 +39,10 @@ estimate follows::
 Why the global router takes the longer paths was not found. Its layer adjustments are not the cause: a global
 route of run 12's clock-tree database with every adjustment halved (M2 0.15, M3 0.12, M4 0.10, M5 0.05, M7
 0.05) gave these nets 107.73, 82.08, 53.58 and 40.47 um, within 3% of the lengths above and still longer than
-their detailed routes. What is left to try is the gcell size of the global route and the bars over the macro pin
-columns, judged on this table. The check is listed in ``signoff/pending`` with its figure.
+their detailed routes. Nor are the bars over the macro pin columns: without them the lengths were 108.87, 80.37,
+54.15 and 41.04 um. Both trials left the routes as long, which points at the global router's own measure of a
+net on its grid of gcells rather than at congestion; its gcell size is what is left to try, judged on this
+table. The check is listed in ``signoff/pending`` with its figure.
 
 Sign-off
 --------

@@ -23,6 +23,12 @@ set aspect_ratio 2.0
 set start_utilization 62.0
 set macro_count 18
 
+# late nets of the global route
+# Nets of at least this length, in um, on paths within this setup slack, in ps, get twice the spacing. The
+# detailed router's own spacing showed on the paths within about 150 ps in run 12.
+set late_net_slack 150
+set late_net_length 15.0
+
 # bump pads of the chip over the block, which feed the drop analysis
 set bump_size 16.0
 set bump_pitch 50.0

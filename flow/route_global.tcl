@@ -73,6 +73,38 @@ foreach inst [$block getInsts] {
 foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.20 M5 0.10 M6 0.0 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route
+estimate_parasitics -global_routing
+
+# late nets
+# The detailed router spaces the nets of late paths from their neighbours by itself, which the global-route
+# estimate cannot foresee: in run 12 such paths came out up to 62 ps faster on extraction than estimated. The long
+# nets of the late paths on a first route get the wider spacing as a rule instead, so that the second route, the
+# estimate, the repair and the detailed router all work with it.
+create_ndr -name late_spacing -spacing {M2:M7 *2}
+set late_nets {}
+foreach path [find_timing_paths -path_delay max -scenes func_slow -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $late_net_slack] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name [get_nets -of_objects $pin]]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box getDX] + [$box getDY] >= $late_net_length * $dbu} {
+      dict set late_nets $name 1
+    }
+  }
+}
+foreach name [dict keys $late_nets] {
+  assign_ndr -ndr late_spacing -net $name
+}
+puts "route_global: [dict size $late_nets] late nets get twice the spacing"
 global_route -congestion_report_file $report_dir/grt_congestion.rpt
 
 # congestion map
@@ -158,6 +190,7 @@ estimate_parasitics -global_routing
 write_summary $report_dir/grt_timing.txt "after repair"
 set handle [open $report_dir/grt_timing.txt a]
 puts $handle "antenna violations: $antenna_violations"
+puts $handle "late nets with twice the spacing: [dict size $late_nets]"
 close $handle
 report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew capacitance fanout} \
   >> $report_dir/grt_timing.txt

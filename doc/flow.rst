@@ -85,6 +85,11 @@ Variable                              rfp                    Use
 ``start_utilization``                 62.0                   starting utilization in percent, held to within 2
                                                              by the floorplan check
 ``macro_count``                       18                     macros that the floorplan check expects
+``late_net_slack``,                   150, 15.0              nets of at least this length (um) on paths within
+``late_net_length``                                          this setup slack (ps) at the slow corner of
+                                                             ``func`` on a first global route get twice the
+                                                             spacing on M2 to M7, which the second route, its
+                                                             estimate and the detailed router then keep
 ``bump_size``, ``bump_pitch``         16.0, 50.0             bump pads over the block and their pitch, um, for
                                                              the feed points of the drop analysis
                                                              (``make power-sources``)
@@ -248,6 +253,13 @@ program (*Tools*, Wire estimates).
 ``make slack-correlation`` times the 2,000 worst endpoints of the global-route estimate (``5_1_grt.odb``) again
 on extraction of the routed design, and passes when 95% of them lie within 25 ps. Its table goes to
 ``reports/slack_correlation.txt`` and the endpoints to ``slack_correlation/``.
+
+The detailed router widens the spacing of late nets by itself, which the global-route estimate cannot see. The
+global-route stage therefore routes once, gives the long nets of the paths within ``late_net_slack`` a rule of
+twice the spacing, and routes again, so that the estimate, the repair and the detailed router work with the same
+spacing. On a new block the threshold is found by comparing the estimated and extracted wire capacitance of the
+nets on the worst paths, in bands of setup slack: the router's spacing shows as extraction coming out lower
+than the estimate in the late bands only.
 
 Stage margins
 -------------

@@ -766,9 +766,9 @@ Macro                   Count  Size (um)    Area (um\ :sup:`2`)
 ======================  =====  ===========  ===================
 
 At ``ENTRIES`` = 32 the block synthesizes to 90,523 cells and places as
-109,937 cells (15,711 um\ :sup:`2`) in run 12. The growth from synthesis is
+109,031 cells (15,659 um\ :sup:`2`) in run 13. The growth from synthesis is
 the clock trees, the port and repair buffers, the scan-out gates and the
-4,174 hold buffers that the hold-buffer section breaks down. The count stays above
+3,268 hold buffers that the hold-buffer section breaks down. The count stays above
 the estimate of 80,000 placed cells, because 32 is the smallest size that
 keeps the workload's predictions (*Addresses and numbering*).
 
@@ -999,9 +999,13 @@ Wire estimates). Per-layer unit resistance and capacitance, fitted to
 OpenRCX extraction of this block's routed signal nets, stand in for a program
 that cannot, and each layer must lie within 5% of the fit. The
 global-route estimate must lie within 25 ps of extracted setup slack on 95%
-of the 2,000 worst endpoints. It did on 97.5% in run 9 and 95.5% in run 10,
-and on 93.5% in run 11, where the global routes of some long nets came out
-5 to 25% longer than their detailed routes (run 11 record).
+of the 2,000 worst endpoints. The detailed router widens the spacing of the
+nets of late paths by itself, which the estimate cannot see, so in runs 11
+and 12 those paths came out up to 62 ps faster on extraction and only 93.5%
+of the endpoints lay within 25 ps. The global-route stage therefore routes
+once, gives every net of 15 um or more on a path within 150 ps of setup slack
+twice the spacing on M2 to M7, and routes again. The estimate then carries the
+spacing, and run 13 has 99.7% of the endpoints within 25 ps (run 13 record).
 
 Each stage before extraction repairs setup to a margin that covers the
 95th-percentile loss of slack from that stage to extracted routing, over the
@@ -1009,13 +1013,13 @@ Each stage before extraction repairs setup to a margin that covers the
 rounded up to 5 ps, and the clock-tree margin is at least 50 ps. The flow
 reads the margins measured on run 10:
 
-==============  ====================  =================  ===========  =================
-Stage           Timed with            Loss, run 10 (ps)  Margin (ps)  Loss, run 11 (ps)
-==============  ====================  =================  ===========  =================
-placement       ideal clocks          195.2              215          196.6
-clock tree      propagated clocks     26.4               50           10.0
-global route    propagated clocks     25.6               30           13.2
-==============  ====================  =================  ===========  =================
+==============  ====================  =================  ===========  =================  =================
+Stage           Timed with            Loss, run 10 (ps)  Margin (ps)  Loss, run 11 (ps)  Loss, run 13 (ps)
+==============  ====================  =================  ===========  =================  =================
+placement       ideal clocks          195.2              215          196.6              193.7
+clock tree      propagated clocks     26.4               50           10.0               9.1
+global route    propagated clocks     25.6               30           13.2               13.6
+==============  ====================  =================  ===========  =================  =================
 
 Placement loses most, because the tree that follows puts hold buffers in front
 of the input port registers and clocks the macros and the clock gates ahead
@@ -1029,17 +1033,18 @@ Hold buffers
 
 Hold repair runs at the fast corner in both modes, with the scan enable
 free, after the clock tree, after global route and on the extracted routing.
-The final layout of run 12 holds 4,174 hold buffers, against 8,308 in run 9:
+The final layout of run 13 holds 3,268 hold buffers, against 8,308 in run 9
+and 4,174 in run 12:
 
-======================  ======  ======  ===============================================
-Pin served              Run 9   Run 12  Cause
-======================  ======  ======  ===============================================
-scan input (``shift``)  6,266   2,028   skew between the leaf nets of successive flops
-input port register     920     1,193   minimum input delay of 0 at the mean arrival
-macro input             944     649     50 ps of hold on every macro input
-register data           57      67      skew between gated and free branches
-other                   121     237     buffers that also feed logic
-======================  ======  ======  ===============================================
+======================  ======  ======  ======  ===============================================
+Pin served              Run 9   Run 12  Run 13  Cause
+======================  ======  ======  ======  ===============================================
+scan input (``shift``)  6,266   2,028   1,357   skew between the leaf nets of successive flops
+input port register     920     1,193   973     minimum input delay of 0 at the mean arrival
+macro input             944     649     649     50 ps of hold on every macro input
+register data           57      67      55      skew between gated and free branches
+other                   121     237     234     buffers that also feed logic
+======================  ======  ======  ======  ===============================================
 
 A buffer counts for the first pin that it reaches. The scan paths were the
 largest class because the chains were stitched before the tree, so
@@ -1054,7 +1059,10 @@ registers need their buffers because the specification's input budgets give
 a minimum delay of 0 at the mean clock arrival, so the hold time, the 8 ps
 uncertainty and the lateness of a port register behind the mean must all be
 covered inside the block. Their count rose from run 9 to run 12, and the
-cause was not read.
+cause was not read. The tree stage inserts 3,258 of the buffers. In run 12
+the routed repair added 922 more, and in run 13, with the late nets spaced
+at the global route, hold met its margin after the detailed route and the
+repair added 10.
 
 Crossings
 ---------

@@ -44,6 +44,11 @@ their detailed routes. Nor are the bars over the macro pin columns: without them
 net on its grid of gcells rather than at congestion; its gcell size is what is left to try, judged on this
 table. The check is listed in ``signoff/pending`` with its figure.
 
+Run 13's record corrects this diagnosis. The lengths above are those of the global router's own length report,
+which reads longer than the guides that the estimate follows. The guides and the detailed routes of these nets
+are within a few percent of each other, and the difference lies in the spacing that the detailed router gives
+late nets.
+
 Sign-off
 --------
 

@@ -9,8 +9,8 @@ review of the corrected plan, and R17 was found in the RTL by the testbench's
 random run with seed 2. Every fix is built in the RTL or stated in the
 interface rules. The last column says which test or run covers each case
 and its result. The testbench runs named there are the twelve runs of the
-sign-off command's bench check, which passed in run 12, the whole sign-off
-run of commit fdf9570 from an empty build, and in CI. The protocol models
+sign-off command's bench check, which passed in run 13, the whole sign-off
+run of commit df4b428 from an empty build, and in CI. The protocol models
 ran with ``make model`` at commit d78ffff: the message model reached 82,664
 states and the pipeline model 72,706, with no error.
 
@@ -174,7 +174,8 @@ states and the pipeline model 72,706, with no error.
        With the scan chains walked again by leaf net and the macro clocks
        a stage early, 2,879 after the tree, 601 at macro inputs, worst
        +19.1 ps (run 10), and 3,791 in the final layout against 8,308
-       (run 10 record).
+       (run 10 record). Run 13: 3,258 after the tree and 3,268 in the
+       final layout, 649 of them at macro inputs (run 13 record).
    * - R14
      - serious
      - A store has generated its address and waits in the store queue. A

@@ -70,8 +70,8 @@ are written in a session that loads that corner alone, so that no value of the o
      - ``shift``
      - the scan-shift constraints, stand-alone in the same way
      - as for ``func``. No capture mode is constrained. OpenSTA passes no clock through a clock-gating cell
-       whose test enable is held at 1, so read by it the file leaves 14,950 endpoints behind clock gates
-       unconstrained (14,184 with the project's own constraints, ``make views-sdc-check`` in run 12). The sign-off
+       whose test enable is held at 1, so read by it the file leaves 14,184 endpoints behind clock gates
+       unconstrained, as the project's own constraints do (``make views-sdc-check`` in run 13). The sign-off
        command times them.
    * - ``6_final.v``
      - any
@@ -329,33 +329,31 @@ The following figures are not in any report of the block:
 Run figures
 ===========
 
-The figures below come from run 12, which rebuilt the block with ``make signoff`` from an empty build folder at
-commit fdf9570. The sign-off command gave SIGNOFF FAIL on that build, on two gate-level runs that the
-testbench's order of the resets at power-up caused (the record of run 12), and passed every other check in both
-modes at both corners. A later sign-off run replaces this table, and the sections above refer to it rather than
-repeat its figures.
+The figures below come from run 13, which rebuilt the block with ``make signoff`` from an empty build folder at
+commit df4b428 and gave SIGNOFF PASS in both modes at both corners (the record of run 13). A later sign-off run
+replaces this table, and the sections above refer to it rather than repeat its figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 44 20
 
    * - Figure
-     - Run 12
+     - Run 13
      - Source
    * - setup slack, ``func`` at SS
-     - +59.2 ps, total negative slack 0
+     - +57.2 ps, total negative slack 0
      - sign-off
    * - setup slack, ``shift`` at SS
      - +502.1 ps
      - sign-off
    * - hold slack, both modes at FF
-     - +9.3 ps
+     - +4.4 ps
      - sign-off
    * - mean clock arrival at the registers, final layout, SS / TT / FF
-     - ``clk`` 323.2 / 241.7 / 195.6 ps, ``clk_reg`` 331.3 / 244.9 / 193.8 ps
+     - ``clk`` 323.2 / 241.6 / 195.5 ps, ``clk_reg`` 331.1 / 244.8 / 193.7 ps
      - sign-off
    * - port registers against that mean, SS
-     - within 18.0 ps
+     - within 18.3 ps
      - sign-off
    * - mean clock arrival at the registers after the clock tree, SS / FF
      - ``clk`` 345.4 / 211.3 ps, ``clk_reg`` 338.8 / 198.0 ps
@@ -373,19 +371,19 @@ repeat its figures.
      - chain 11: 1,006 ``clk`` flops, the latch ``scan_lockup_11``, then 80 ``clk_reg`` flops
      - scan chain report, ``make cts``
    * - power at TT on the workload run, ``func``
-     - 65.01 mW, of which the register files 31.24 mW (estimate)
+     - 64.92 mW, of which the register files 31.24 mW (estimate)
      - sign-off
    * - static drop, VDD
      - 0.76% (5.33 mV), worst at (1.35, 95.31) um (estimate)
      - sign-off
    * - static drop, VSS
-     - 1.63% (11.4 mV), worst at (111.51, 247.86) um at the north end of the predictor macro columns (estimate)
+     - 1.62% (11.4 mV), worst at (111.51, 247.86) um at the north end of the predictor macro columns (estimate)
      - sign-off
    * - feed points of the drop analysis
      - 50 VDD under 15 pads, 28 VSS under 8 pads
      - ``make power-sources``
    * - extracted signal nets, wire capacitance
-     - 171.5 pF at SS, TT and FF
+     - 172.3 pF at SS, TT and FF
      - sign-off
    * - DRC and LVS
      - pass, the DRC deck on 68 of the die's 338 windows

@@ -18,8 +18,9 @@ needs a reason from a report, a review or a failing test, named in its commit.
    :header-rows: 1
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
-``--record`` (run 12), against which a release run of the same layout compares its figures. ``r12_floorplan.png``
-is drawn by ``make floorplan-picture`` from run 12's final DEF, and ``r12_route.png`` by ``make image-route``,
-reduced to half size. ``r12_correlation.rst`` is written by ``make correlation-record RUN=12`` from run 12's
-own checks. ``r12_ir_VDD.png`` and ``r12_ir_VSS.png`` are drawn by ``make ir-map IR_MAP=runs/r12_ir`` from run 12's node
-voltages, and ``r09_ir_VDD.png`` and ``r09_ir_VSS.png`` in the same way from run 9's.
+``--record`` (run 13), against which a release run of the same layout compares its figures. ``r13_floorplan.png``
+and ``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 13 and 12, and
+``r13_route.png`` and ``r12_route.png`` by ``make image-route``, reduced to half size. ``r13_correlation.rst`` and
+``r12_correlation.rst`` are written by ``make correlation-record RUN=13`` (and ``RUN=12``) from those runs' own
+checks. The drop maps ``r13_ir_*.png``, ``r12_ir_*.png`` and ``r09_ir_*.png`` are drawn by ``make ir-map`` from
+the node voltages of runs 13, 12 and 9.

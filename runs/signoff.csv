@@ -1,21 +1,21 @@
 name,figure,value
 rfp,bench_completions_per_cycle,3
-rfp,bench_cycles,3400
+rfp,bench_cycles,3450
 rfp,bench_lookups_per_cycle,4
 rfp,bench_loop_hit_percent,93.917
 rfp,bench_probes_per_cycle,2
-rfp,bench_train_drop_percent,4.179
-rfp,bench_train_drops,652
-rfp,cell_area_um2,15711.1
+rfp,bench_train_drop_percent,3.987
+rfp,bench_train_drops,622
+rfp,cell_area_um2,15659.3
 rfp,core_area_um2,30643.1
 rfp,die_area_um2,31451.1
 rfp,excepted_endpoints,862
 rfp,exceptions,12
-rfp,hold_slack_ns,0.009298
+rfp,hold_slack_ns,0.004441
 rfp,max_delays_ns,0.909
 rfp,period_ns,0.909
-rfp,power_mw,65.0145
-rfp,setup_slack_ns,0.059166
+rfp,power_mw,64.919
+rfp,setup_slack_ns,0.057191
 rfp,synth_cells,90523
 rfp,timed_endpoints,73228
-rfp,wire_length_um,970154
+rfp,wire_length_um,970523

@@ -6,9 +6,9 @@ prediction. One unit serves each performance core of a phone SoC. It is one flat
 18 register-file macros (twelve for the stride and context predictors, six for the buffer) and `ENTRIES` = 32
 buffer entries, and it is closed with the project's own Tcl flow driven by make.
 
-<img src="runs/r12_floorplan.png" width="160" alt="floorplan of rfp in run 12: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
+<img src="runs/r13_floorplan.png" width="160" alt="floorplan of rfp in run 13: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
 
-The picture is run 12's final layout: standard-cell density in grey, the six buffer macros (red) in two columns
+The picture is run 13's final layout: standard-cell density in grey, the six buffer macros (red) in two columns
 in the west half, the eight stride (blue) and four context (orange) predictor macros in the east half, and the
 pins of the west and north edges coloured by interface.
 
@@ -17,46 +17,40 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules
 the flow and what a block supplies to it in [doc/flow.rst](doc/flow.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-All figures below come from run 12, `make signoff SIGNOFF_ARGS="--record -j 8"` on a clean checkout of commit
-fdf9570 in an empty build folder (record in [runs/r12_signoff.rst](runs/r12_signoff.rst)), unless the row says
-otherwise.
+All figures below come from run 13, `make signoff SIGNOFF_ARGS="--record -j 8"` on a clean checkout of commit
+df4b428 in an empty build folder (record in [runs/r13_signoff.rst](runs/r13_signoff.rst)).
 
-| Target | Specification | Measured, run 12 |
+| Target | Specification | Measured, run 13 |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, `func` | 909 ps | +59.2 ps setup, TNS 0; +225.1 ps at FF; sign-off |
+| Core clock, SS 0.63 V 100 C, `func` | 909 ps | +57.2 ps setup, TNS 0; +238.0 ps at FF; sign-off |
 | Scan shift, `shift` | 10 ns | +502.1 ps setup at SS; sign-off |
-| Hold, both modes | met at SS and FF | +24.0 ps at SS, +9.3 ps at FF; sign-off |
+| Hold, both modes | met at SS and FF | +12.3 ps at SS, +4.4 ps at FF; sign-off |
 | Setup / hold uncertainty | 25 / 8 ps | in both SDC files |
-| Port registers against the mean arrival | within 5% of the period (45.5 ps) | within 18.0 ps at SS; sign-off |
-| Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um, 31,451 um2 |
+| Port registers against the mean arrival | within 5% of the period (45.5 ps) | within 18.3 ps at SS; sign-off |
+| Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um, 31,451 um2; sign-off |
 | Starting utilization | 62% | 62.6% |
-| SLVT share | at most 32% of cells | 10.1% of the placed cells, 7.8% of the final ones |
-| Cell count | about 80,000 placed | 109,937 placed at `ENTRIES` = 32, 90,523 synthesized |
+| SLVT share | at most 32% of cells | 10.1% of the placed cells, 7.9% of the final ones |
+| Cell count | about 80,000 placed | 109,031 placed at `ENTRIES` = 32, 90,523 synthesized |
 | Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 in the workload run; sign-off bench |
-| Static IR drop | 3% per rail | VDD 0.76%, VSS 1.63% (estimate, typical-only SRAM model); sign-off |
-| SRAM power for analysis | 31.2 mW | 31.24 mW of 65.01 mW (estimate); sign-off |
-| Layer RC against extraction | within 5% per layer | M2 to M7 within 1.7% |
-| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | **93.5%, missed** (pending) |
-| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 196.6 ps, clock tree 50 / 10.0 ps, global route 30 / 13.2 ps |
+| Static IR drop | 3% per rail | VDD 0.76%, VSS 1.62% (estimate, typical-only SRAM model); sign-off |
+| SRAM power for analysis | 31.2 mW | 31.24 mW of 64.92 mW (estimate); sign-off |
+| Layer RC against extraction | within 5% per layer | M2 to M7 within 4.5% (M7 capacitance) |
+| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 99.7% |
+| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 193.7 ps, clock tree 50 / 9.1 ps, global route 30 / 13.6 ps |
 | Detailed route | no router violation | 0, and 0 antenna violations |
 | DRC, LVS | no class beyond a stock block's | pass, pass; sign-off |
-| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF FAIL**, 27 passed, failed: gatesim |
+| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS**, 28 passed |
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. Run 12 rebuilt the block from an empty build at
-commit fdf9570 and gave SIGNOFF FAIL, with every check passed but the gate-level simulation, where two runs of
-the final netlist from one random start took a request from the register port's power-up state. That was the
-testbench's order of the resets at power-up, and the interface document now states the order that the
-testbench keeps (commit 3eadea9). With that testbench the sign-off command's bench and gate-level checks pass on
-run 12's build, 16 of 16 and 24 of 24 (run 12 record), but a whole sign-off run of one commit with it has not been
-made, and its workload figures differ from `runs/signoff.csv` by more than a release allows, so that run must
-record them again.
+The block is signed off at commit df4b428: run 13 rebuilt it from an empty build folder, every own check passed,
+and the sign-off command gave `SIGNOFF PASS rfp: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`. Nothing stands in [signoff/pending](signoff/pending). Release 1.0, the same build run with the
+release bars by `make release`, has not been made yet.
 
-The global-route estimate misses its correlation target: 93.5% of the 2,000 worst endpoints lie within 25 ps of
-extracted slack, against 95%, because the global routes of some long nets come out 5 to 25% longer than their
-detailed routes (run 11 record). The item stands in [signoff/pending](signoff/pending). Until it is closed,
-`make release` refuses to run, since a release may have nothing open.
+The global-route estimate had missed its correlation target in runs 11 and 12 (93.5% within 25 ps), because the
+detailed router widens the spacing of late nets by itself. The global-route stage now gives the long nets of
+late paths twice the spacing as a rule between two routes, so that the estimate sees it (run 13 record).
 
 The sign-off mutant check catches 29 of 30 mutants and 18 of 20 in control logic. Survivors 92 and 95 only open
 an LQ-record clock gate more often than needed, and the sign-off bench may not reach inside the design, so the
@@ -64,9 +58,8 @@ own check `make gate-enable-sim` runs the bench with a monitor on every clock ga
 the gates left open. Survivor 20 can only be seen by an AGU address earlier than the interface allows, and the
 testbench asserts that rule on its own stimulus.
 
-Hold repair leaves 4,174 hold buffers in the final layout of run 11 and 12, against 8,308 in run 9, after the scan
-chains were walked again by leaf clock net and the macro clocks moved a stage early (run 10 record); the
-specification breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking and timing, Hold
+Hold repair leaves 3,268 hold buffers in the final layout of run 13, against 8,308 in run 9; the specification
+breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking and timing, Hold
 buffers). The placed count stays above the estimate of 80,000 at the smallest `ENTRIES` that keeps the
 workload's predictions (run 3 record). Figures that rest on the register files' typical-only model, their timing
 with its 10% derate, the power and the drop, are estimates.
@@ -81,7 +74,7 @@ make layer-rc-write margins-write FIT_SOURCE=...      # write the block's layer 
 make risk-paths                                       # worst setup path of each risk class, final layout
 make views views-sdc-check                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
 make floorplan-picture image-route                    # small floorplan picture, routed picture
-make ir-map IR_MAP=runs/r12_ir                        # drop maps of the last sign-off run
+make ir-map IR_MAP=runs/r13_ir                        # drop maps of the last sign-off run
 make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock-gate enables
 make model                                            # Murphi models of the entry protocol (outside CI)
 make signoff SIGNOFF_ARGS=--record                    # the whole flow, every own check and the sign-off run

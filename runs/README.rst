@@ -18,9 +18,10 @@ needs a reason from a report, a review or a failing test, named in its commit.
    :header-rows: 1
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
-``--record`` (run 13), against which a release run of the same layout compares its figures. ``r13_floorplan.png``
-and ``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 13 and 12, and
-``r13_route.png`` and ``r12_route.png`` by ``make image-route``, reduced to half size. ``r13_correlation.rst`` and
-``r12_correlation.rst`` are written by ``make correlation-record RUN=13`` (and ``RUN=12``) from those runs' own
-checks. The drop maps ``r13_ir_*.png``, ``r12_ir_*.png`` and ``r09_ir_*.png`` are drawn by ``make ir-map`` from
-the node voltages of runs 13, 12 and 9.
+``--record`` (run 13), against which a release run of the same layout compares its figures. The release, run
+14, found all of them again. ``r14_floorplan.png``, ``r13_floorplan.png`` and ``r12_floorplan.png`` are drawn by
+``make floorplan-picture`` from the final DEF of runs 14, 13 and 12, and ``r14_route.png``, ``r13_route.png`` and
+``r12_route.png`` by ``make image-route``, reduced to half size. ``r14_correlation.rst``, ``r13_correlation.rst``
+and ``r12_correlation.rst`` are written by ``make correlation-record RUN=14`` (and ``RUN=13``, ``RUN=12``) from
+those runs' own checks. The drop maps ``r14_ir_*.png``, ``r13_ir_*.png``, ``r12_ir_*.png`` and ``r09_ir_*.png``
+are drawn by ``make ir-map`` from the node voltages of runs 14, 13, 12 and 9.

@@ -12,3 +12,4 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 11,0a70941,32,own checks (GDS); sign-off refused,+54.7 (extracted),0,+9.6 (extracted),1,0,109937,15711,r11_release_attempt.rst
 12,fdf9570,32,sign-off (GDS); SIGNOFF FAIL (gatesim),+59.2 (sign-off),0,+9.3 (sign-off),1,0,109937,15711,r12_signoff.rst
 13,df4b428,32,sign-off (GDS); SIGNOFF PASS,+57.2 (sign-off),0,+4.4 (sign-off),3,0,109031,15659,r13_signoff.rst
+14,b8356aa,32,release (GDS); SIGNOFF PASS,+57.2 (sign-off),0,+4.4 (sign-off),3,0,109031,15659,r14_release.rst

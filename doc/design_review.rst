@@ -10,7 +10,8 @@ random run with seed 2. Every fix is built in the RTL or stated in the
 interface rules. The last column says which test or run covers each case
 and its result. The testbench runs named there are the twelve runs of the
 sign-off command's bench check, which passed in run 13, the whole sign-off
-run of commit df4b428 from an empty build, and in CI. The protocol models
+run of commit df4b428 from an empty build, in run 14, the release run of
+commit b8356aa, and in CI. The protocol models
 ran with ``make model`` at commit d78ffff: the message model reached 82,664
 states and the pipeline model 72,706, with no error.
 

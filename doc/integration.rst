@@ -71,7 +71,7 @@ are written in a session that loads that corner alone, so that no value of the o
      - the scan-shift constraints, stand-alone in the same way
      - as for ``func``. No capture mode is constrained. OpenSTA passes no clock through a clock-gating cell
        whose test enable is held at 1, so read by it the file leaves 14,184 endpoints behind clock gates
-       unconstrained, as the project's own constraints do (``make views-sdc-check`` in run 13). The sign-off
+       unconstrained, as the project's own constraints do (``make views-sdc-check`` in runs 13 and 14). The sign-off
        command times them.
    * - ``6_final.v``
      - any
@@ -329,16 +329,17 @@ The following figures are not in any report of the block:
 Run figures
 ===========
 
-The figures below come from run 13, which rebuilt the block with ``make signoff`` from an empty build folder at
-commit df4b428 and gave SIGNOFF PASS in both modes at both corners (the record of run 13). A later sign-off run
-replaces this table, and the sections above refer to it rather than repeat its figures.
+The figures below come from run 14, the release of 1.0, which rebuilt the block with ``make release`` from an
+empty build folder at commit b8356aa and gave SIGNOFF PASS in both modes at both corners with the release bars
+(the record of run 14). Every figure equals that of run 13, the closure run of commit df4b428. A later sign-off
+run replaces this table, and the sections above refer to it rather than repeat its figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 44 20
 
    * - Figure
-     - Run 13
+     - Run 14
      - Source
    * - setup slack, ``func`` at SS
      - +57.2 ps, total negative slack 0

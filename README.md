@@ -6,9 +6,9 @@ prediction. One unit serves each performance core of a phone SoC. It is one flat
 18 register-file macros (twelve for the stride and context predictors, six for the buffer) and `ENTRIES` = 32
 buffer entries, and it is closed with the project's own Tcl flow driven by make.
 
-<img src="runs/r13_floorplan.png" width="160" alt="floorplan of rfp in run 13: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
+<img src="runs/r14_floorplan.png" width="160" alt="floorplan of rfp in run 14, the release: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
 
-The picture is run 13's final layout: standard-cell density in grey, the six buffer macros (red) in two columns
+The picture is the final layout of run 14, the release: standard-cell density in grey, the six buffer macros (red) in two columns
 in the west half, the eight stride (blue) and four context (orange) predictor macros in the east half, and the
 pins of the west and north edges coloured by interface.
 
@@ -17,10 +17,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules
 the flow and what a block supplies to it in [doc/flow.rst](doc/flow.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-All figures below come from run 13, `make signoff SIGNOFF_ARGS="--record -j 8"` on a clean checkout of commit
-df4b428 in an empty build folder (record in [runs/r13_signoff.rst](runs/r13_signoff.rst)).
+All figures below come from run 14, the release: `make release` on a clean checkout of commit b8356aa in an
+empty build folder (record in [runs/r14_release.rst](runs/r14_release.rst)). They equal those of run 13, the
+closure run of commit df4b428 ([runs/r13_signoff.rst](runs/r13_signoff.rst)). The commits between the two
+changed documents, run records, and the header line of the fitted layer values with the script that writes it.
 
-| Target | Specification | Measured, run 13 |
+| Target | Specification | Measured, run 14 (release, b8356aa) |
 |---|---|---|
 | Core clock, SS 0.63 V 100 C, `func` | 909 ps | +57.2 ps setup, TNS 0; +238.0 ps at FF; sign-off |
 | Scan shift, `shift` | 10 ns | +502.1 ps setup at SS; sign-off |
@@ -39,14 +41,32 @@ df4b428 in an empty build folder (record in [runs/r13_signoff.rst](runs/r13_sign
 | Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 193.7 ps, clock tree 50 / 9.1 ps, global route 30 / 13.6 ps |
 | Detailed route | no router violation | 0, and 0 antenna violations |
 | DRC, LVS | no class beyond a stock block's | pass, pass; sign-off |
-| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS**, 28 passed |
+| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS** with the release bars, 29 passed |
 
 ## Status
 
-The block is signed off at commit df4b428: run 13 rebuilt it from an empty build folder, every own check passed,
-and the sign-off command gave `SIGNOFF PASS rfp: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record`. Nothing stands in [signoff/pending](signoff/pending). Release 1.0, the same build run with the
-release bars by `make release`, has not been made yet.
+Released as 1.0 at commit b8356aa. Run 14 rebuilt the block by `make release` from an empty build folder, every
+own check passed, and the sign-off command, run with `--release` against the locked limits and the record of
+run 13, gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Nothing
+stands in [signoff/pending](signoff/pending).
+
+Signed off: function on the RTL and on the synthesized and final netlists (bench, coverage, mutants,
+equivalence), clock-domain crossings, setup and hold in `func` and `shift` at SS and FF on extracted wires with
+5% OCV, the port budgets and the skew at the port registers, slew and capacitance, placement, routing, the supply grid and its
+static drop, DRC and LVS as far as the kit's decks go, and the outline frozen at RTL freeze. The own checks add
+the scan shift through all 16 chains, the four-state run from reset, the clock-gate enables, the floorplan and
+pin-order rules, the Vt share, the layer RC against extraction, the global-route slack correlation and the
+stage margins (tables in [runs/r14_correlation.rst](runs/r14_correlation.rst)).
+
+Estimates: the register files have a typical-only Liberty view, so their timing with its 10% derate, the power
+(31.24 mW of the 64.92 mW are the register files, as the specification states for analysis) and the static drop
+rest on that model. The register files are empty cells in the GDS and black boxes to DRC and LVS.
+
+Open weaknesses, none of them a miss of a limit: hold at FF has 4.4 ps of slack, the M7 capacitance of the
+fitted layer values lies 4.5% from extraction against the 5% limit, the global route leaves three gcells one
+track over capacity, which the detailed router clears with no violation, and the block places 109,031 cells
+against the estimate of about 80,000 at the smallest `ENTRIES` that keeps the workload's predictions (run 3
+record).
 
 The global-route estimate had missed its correlation target in runs 11 and 12 (93.5% within 25 ps), because the
 detailed router widens the spacing of late nets by itself. The global-route stage now gives the long nets of
@@ -58,11 +78,9 @@ own check `make gate-enable-sim` runs the bench with a monitor on every clock ga
 the gates left open. Survivor 20 can only be seen by an AGU address earlier than the interface allows, and the
 testbench asserts that rule on its own stimulus.
 
-Hold repair leaves 3,268 hold buffers in the final layout of run 13, against 8,308 in run 9; the specification
-breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking and timing, Hold
-buffers). The placed count stays above the estimate of 80,000 at the smallest `ENTRIES` that keeps the
-workload's predictions (run 3 record). Figures that rest on the register files' typical-only model, their timing
-with its 10% derate, the power and the drop, are estimates.
+Hold repair leaves 3,268 hold buffers in the final layout (run 13 record), against 8,308 in run 9. The
+specification breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking and
+timing, Hold buffers).
 
 ## Building
 
@@ -74,7 +92,7 @@ make layer-rc-write margins-write FIT_SOURCE=...      # write the block's layer 
 make risk-paths                                       # worst setup path of each risk class, final layout
 make views views-sdc-check                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
 make floorplan-picture image-route                    # small floorplan picture, routed picture
-make ir-map IR_MAP=runs/r13_ir                        # drop maps of the last sign-off run
+make ir-map IR_MAP=runs/r14_ir                        # drop maps of the last sign-off run
 make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock-gate enables
 make model                                            # Murphi models of the entry protocol (outside CI)
 make signoff SIGNOFF_ARGS=--record                    # the whole flow, every own check and the sign-off run

@@ -6,9 +6,10 @@ set cts_hold_margin 5
 set grt_hold_margin 0
 
 # margins of the hold repair on extracted routing, in ps
-# The sign-off extraction and ours agree to a few picoseconds, so a small hold margin covers it, and the setup
-# margin keeps the repair from spending setup slack that the port budgets need.
-set eco_hold_margin 3
+# A top that times the block flat, with its own clock tree and extraction, reads the inner hold paths a few
+# picoseconds apart from the block's own analysis, so routed hold keeps 8 ps, the hold uncertainty, in hand. The
+# setup margin keeps the repair from spending setup slack that the port budgets need.
+set eco_hold_margin 8
 set eco_setup_margin 5
 
 # slew and capacitance margins of every repair before routing, in percent of the Liberty limits

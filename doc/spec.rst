@@ -1026,7 +1026,12 @@ of the input port registers and clocks the macros and the clock gates ahead
 of their registers. The floor of the clock-tree margin is the 50 ps set over
 the 46 ps that run 6 measured before the estimates took the extraction rules.
 Repair on the extracted routing keeps a setup margin of 5 ps and a hold
-margin of 3 ps.
+margin of 8 ps, the hold uncertainty. A top that times the block flat, with
+its own clock tree and extraction, reads the inner hold paths a few
+picoseconds apart from the block's own analysis, and with a margin of 3 ps
+the release of run 14 had only 4.4 ps of hold slack at FF. On the routed
+layout of run 14, the larger margin changes 43 cells, leaves setup unchanged
+and gives 7.4 ps at FF at sign-off (run 15 record).
 
 Hold buffers
 ------------

@@ -24,4 +24,6 @@ needs a reason from a report, a review or a failing test, named in its commit.
 ``r12_route.png`` by ``make image-route``, reduced to half size. ``r14_correlation.rst``, ``r13_correlation.rst``
 and ``r12_correlation.rst`` are written by ``make correlation-record RUN=14`` (and ``RUN=13``, ``RUN=12``) from
 those runs' own checks. The drop maps ``r14_ir_*.png``, ``r13_ir_*.png``, ``r12_ir_*.png`` and ``r09_ir_*.png``
-are drawn by ``make ir-map`` from the node voltages of runs 14, 13, 12 and 9.
+are drawn by ``make ir-map`` from the node voltages of runs 14, 13, 12 and 9. ``r15_hold_margin.rst`` records a trial of
+the routed repair's hold margin on a copy of run 14's build, which ran only the slack and electrical groups of
+the sign-off command.

@@ -18,8 +18,8 @@ needs a reason from a report, a review or a failing test, named in its commit.
    :header-rows: 1
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
-``--record`` (run 13), against which a release run of the same layout compares its figures. The release, run
-14, found all of them again. ``r14_floorplan.png``, ``r13_floorplan.png`` and ``r12_floorplan.png`` are drawn by
+``--record`` (run 16, which renewed the record of run 13 after the hold margin changed), against which a release
+run of the same layout compares its figures. The release of run 14 found those of run 13 again. ``r14_floorplan.png``, ``r13_floorplan.png`` and ``r12_floorplan.png`` are drawn by
 ``make floorplan-picture`` from the final DEF of runs 14, 13 and 12, and ``r14_route.png``, ``r13_route.png`` and
 ``r12_route.png`` by ``make image-route``, reduced to half size. ``r14_correlation.rst``, ``r13_correlation.rst``
 and ``r12_correlation.rst`` are written by ``make correlation-record RUN=14`` (and ``RUN=13``, ``RUN=12``) from

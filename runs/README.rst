@@ -19,11 +19,13 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
 ``--record`` (run 16, which renewed the record of run 13 after the hold margin changed), against which a release
-run of the same layout compares its figures. The release of run 14 found those of run 13 again. ``r14_floorplan.png``, ``r13_floorplan.png`` and ``r12_floorplan.png`` are drawn by
-``make floorplan-picture`` from the final DEF of runs 14, 13 and 12, and ``r14_route.png``, ``r13_route.png`` and
-``r12_route.png`` by ``make image-route``, reduced to half size. ``r14_correlation.rst``, ``r13_correlation.rst``
-and ``r12_correlation.rst`` are written by ``make correlation-record RUN=14`` (and ``RUN=13``, ``RUN=12``) from
-those runs' own checks. The drop maps ``r14_ir_*.png``, ``r13_ir_*.png``, ``r12_ir_*.png`` and ``r09_ir_*.png``
-are drawn by ``make ir-map`` from the node voltages of runs 14, 13, 12 and 9. ``r15_hold_margin.rst`` records a trial of
-the routed repair's hold margin on a copy of run 14's build, which ran only the slack and electrical groups of
-the sign-off command.
+run of the same layout compares its figures. The release of run 14 found those of run 13 again, and the release
+of run 17 those of run 16. ``r17_floorplan.png``, ``r14_floorplan.png``, ``r13_floorplan.png`` and
+``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 17, 14, 13 and 12, and
+``r17_route.png``, ``r14_route.png``, ``r13_route.png`` and ``r12_route.png`` by ``make image-route``, reduced to
+half size. ``r17_correlation.rst``, ``r14_correlation.rst``, ``r13_correlation.rst`` and ``r12_correlation.rst``
+are written by ``make correlation-record RUN=17`` (and ``RUN=14``, ``RUN=13``, ``RUN=12``) from those runs' own
+checks. The drop maps ``r17_ir_*.png``, ``r14_ir_*.png``, ``r13_ir_*.png``, ``r12_ir_*.png`` and
+``r09_ir_*.png`` are drawn by ``make ir-map`` from the node voltages of runs 17, 14, 13, 12 and 9.
+``r15_hold_margin.rst`` records a trial of the routed repair's hold margin on a copy of run 14's build, which ran
+only the slack and electrical groups of the sign-off command.

@@ -11,7 +11,8 @@ interface rules. The last column says which test or run covers each case
 and its result. The testbench runs named there are the twelve runs of the
 sign-off command's bench check, which passed in run 13, the whole sign-off
 run of commit df4b428 from an empty build, in run 14, the release run of
-commit b8356aa, and in CI. The protocol models
+commit b8356aa, in run 16, the whole sign-off run of commit 8c4d66d, in
+run 17, the release run of commit 55d6fe4, and in CI. The protocol models
 ran with ``make model`` at commit d78ffff: the message model reached 82,664
 states and the pipeline model 72,706, with no error.
 
@@ -176,7 +177,9 @@ states and the pipeline model 72,706, with no error.
        a stage early, 2,879 after the tree, 601 at macro inputs, worst
        +19.1 ps (run 10), and 3,791 in the final layout against 8,308
        (run 10 record). Run 13: 3,258 after the tree and 3,268 in the
-       final layout, 649 of them at macro inputs (run 13 record).
+       final layout, 649 of them at macro inputs (run 13 record). Run 16:
+       3,258 after the tree and 3,297 in the final layout, with the hold
+       margin of the routed repair at 8 ps (run 16 record).
    * - R14
      - serious
      - A store has generated its address and waits in the store queue. A

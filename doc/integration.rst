@@ -151,7 +151,9 @@ A budget is the delay outside the block, given as an input or output delay again
 from the mean clock arrival at the block's port registers, not from the clock pin (see `Clock insertion`_). The
 minimum delays are 0. The constraints put a ``BUFx4_ASAP7_75t_L`` driver and a 2 fF load on each port, with setup
 and hold uncertainty of 25 ps and 8 ps, an on-chip variation derate of 0.95 and 1.05, and 0.90 and 1.10 on the
-register files.
+register files. Inside the block, the repair on the extracted routing keeps 8 ps of hold slack at FF beyond
+these constraints, for a top that times the block flat with its own clock tree and extraction and reads the inner
+hold paths a few picoseconds apart from the block's own analysis; the sign-off gives +7.4 ps (`Run figures`_).
 
 ==============================================  =======  ===========  ==============  =========
 Ports                                           Dir      Clock        Outside (ps)    Mode
@@ -329,26 +331,28 @@ The following figures are not in any report of the block:
 Run figures
 ===========
 
-The figures below come from run 14, the release of 1.0, which rebuilt the block with ``make release`` from an
-empty build folder at commit b8356aa and gave SIGNOFF PASS in both modes at both corners with the release bars
-(the record of run 14). Every figure equals that of run 13, the closure run of commit df4b428. A later sign-off
-run replaces this table, and the sections above refer to it rather than repeat its figures.
+The figures below come from run 17, the release of 1.0, which rebuilt the block with ``make release`` from an
+empty build folder at commit 55d6fe4 and gave SIGNOFF PASS in both modes at both corners with the release bars
+(the record of run 17). Every figure equals that of run 16, the whole sign-off run of commit 8c4d66d. Against
+run 14, the first release at commit b8356aa, the routed repair keeps 8 ps of hold margin instead of 3 ps, which
+adds 29 delay cells and raises hold at FF from +4.4 to +7.4 ps. A later sign-off run replaces this table, and
+the sections above refer to it rather than repeat its figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 44 20
 
    * - Figure
-     - Run 14
+     - Run 17
      - Source
    * - setup slack, ``func`` at SS
      - +57.2 ps, total negative slack 0
      - sign-off
    * - setup slack, ``shift`` at SS
-     - +502.1 ps
+     - +501.2 ps
      - sign-off
    * - hold slack, both modes at FF
-     - +4.4 ps
+     - +7.4 ps
      - sign-off
    * - mean clock arrival at the registers, final layout, SS / TT / FF
      - ``clk`` 323.2 / 241.6 / 195.5 ps, ``clk_reg`` 331.1 / 244.8 / 193.7 ps

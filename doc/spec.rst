@@ -766,9 +766,10 @@ Macro                   Count  Size (um)    Area (um\ :sup:`2`)
 ======================  =====  ===========  ===================
 
 At ``ENTRIES`` = 32 the block synthesizes to 90,523 cells and places as
-109,031 cells (15,659 um\ :sup:`2`) in run 13. The growth from synthesis is
+109,060 cells (15,661 um\ :sup:`2`) in run 16 (109,031 in run 13, with a
+smaller hold margin on the routed layout). The growth from synthesis is
 the clock trees, the port and repair buffers, the scan-out gates and the
-3,268 hold buffers that the hold-buffer section breaks down. The count stays above
+3,297 hold buffers that the hold-buffer section breaks down. The count stays above
 the estimate of 80,000 placed cells, because 32 is the smallest size that
 keeps the workload's predictions (*Addresses and numbering*).
 
@@ -1031,7 +1032,8 @@ its own clock tree and extraction, reads the inner hold paths a few
 picoseconds apart from the block's own analysis, and with a margin of 3 ps
 the release of run 14 had only 4.4 ps of hold slack at FF. On the routed
 layout of run 14, the larger margin changes 43 cells, leaves setup unchanged
-and gives 7.4 ps at FF at sign-off (run 15 record).
+and gives 7.4 ps at FF at sign-off (run 15 record), as the whole sign-off
+of run 16 and the release of run 17 did from empty builds.
 
 Hold buffers
 ------------
@@ -1067,7 +1069,9 @@ covered inside the block. Their count rose from run 9 to run 12, and the
 cause was not read. The tree stage inserts 3,258 of the buffers. In run 12
 the routed repair added 922 more, and in run 13, with the late nets spaced
 at the global route, hold met its margin after the detailed route and the
-repair added 10.
+repair added 10. In run 16, with the repair's hold margin at 8 ps, it added
+29 delay cells and turned 12 buffers into delay cells, and the final layout
+holds 3,297 cells placed by the hold repair.
 
 Crossings
 ---------

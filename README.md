@@ -6,9 +6,9 @@ prediction. One unit serves each performance core of a phone SoC. It is one flat
 18 register-file macros (twelve for the stride and context predictors, six for the buffer) and `ENTRIES` = 32
 buffer entries, and it is closed with the project's own Tcl flow driven by make.
 
-<img src="runs/r14_floorplan.png" width="160" alt="floorplan of rfp in run 14, the release: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
+<img src="runs/r17_floorplan.png" width="160" alt="floorplan of rfp in run 17, the release: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
 
-The picture is the final layout of run 14, the release: standard-cell density in grey, the six buffer macros (red) in two columns
+The picture is the final layout of run 17, the release: standard-cell density in grey, the six buffer macros (red) in two columns
 in the west half, the eight stride (blue) and four context (orange) predictor macros in the east half, and the
 pins of the west and north edges coloured by interface.
 
@@ -17,22 +17,24 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules
 the flow and what a block supplies to it in [doc/flow.rst](doc/flow.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-All figures below come from run 14, the release: `make release` on a clean checkout of commit b8356aa in an
-empty build folder (record in [runs/r14_release.rst](runs/r14_release.rst)). They equal those of run 13, the
-closure run of commit df4b428 ([runs/r13_signoff.rst](runs/r13_signoff.rst)). The commits between the two
-changed documents, run records, and the header line of the fitted layer values with the script that writes it.
+All figures below come from run 17, the release: `make release` on a clean checkout of commit 55d6fe4 in an
+empty build folder (record in [runs/r17_release.rst](runs/r17_release.rst)). They equal those of run 16, the
+whole sign-off run of commit 8c4d66d ([runs/r16_signoff.rst](runs/r16_signoff.rst)); the commits between the
+two add run records and the figures that run 16 recorded. Run 16 differs from the closure run 13 (commit
+df4b428, [runs/r13_signoff.rst](runs/r13_signoff.rst)) and the first release, run 14 (commit b8356aa), in the
+hold margin of the routed repair, 8 ps instead of 3 ps (run 15 record).
 
-| Target | Specification | Measured, run 14 (release, b8356aa) |
+| Target | Specification | Measured, run 17 (release, 55d6fe4) |
 |---|---|---|
 | Core clock, SS 0.63 V 100 C, `func` | 909 ps | +57.2 ps setup, TNS 0; +238.0 ps at FF; sign-off |
-| Scan shift, `shift` | 10 ns | +502.1 ps setup at SS; sign-off |
-| Hold, both modes | met at SS and FF | +12.3 ps at SS, +4.4 ps at FF; sign-off |
+| Scan shift, `shift` | 10 ns | +501.2 ps setup at SS; sign-off |
+| Hold, both modes | met at SS and FF | +16.8 ps at SS, +7.4 ps at FF; sign-off |
 | Setup / hold uncertainty | 25 / 8 ps | in both SDC files |
 | Port registers against the mean arrival | within 5% of the period (45.5 ps) | within 18.3 ps at SS; sign-off |
 | Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um, 31,451 um2; sign-off |
 | Starting utilization | 62% | 62.6% |
 | SLVT share | at most 32% of cells | 10.1% of the placed cells, 7.9% of the final ones |
-| Cell count | about 80,000 placed | 109,031 placed at `ENTRIES` = 32, 90,523 synthesized |
+| Cell count | about 80,000 placed | 109,060 placed at `ENTRIES` = 32, 90,523 synthesized |
 | Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 in the workload run; sign-off bench |
 | Static IR drop | 3% per rail | VDD 0.76%, VSS 1.62% (estimate, typical-only SRAM model); sign-off |
 | SRAM power for analysis | 31.2 mW | 31.24 mW of 64.92 mW (estimate); sign-off |
@@ -45,9 +47,9 @@ changed documents, run records, and the header line of the fitted layer values w
 
 ## Status
 
-Released as 1.0 at commit b8356aa. Run 14 rebuilt the block by `make release` from an empty build folder, every
+Released as 1.0 at commit 55d6fe4. Run 17 rebuilt the block by `make release` from an empty build folder, every
 own check passed, and the sign-off command, run with `--release` against the locked limits and the record of
-run 13, gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Nothing
+run 16, gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Nothing
 stands in [signoff/pending](signoff/pending).
 
 Signed off: function on the RTL and on the synthesized and final netlists (bench, coverage, mutants,
@@ -56,15 +58,16 @@ equivalence), clock-domain crossings, setup and hold in `func` and `shift` at SS
 static drop, DRC and LVS as far as the kit's decks go, and the outline frozen at RTL freeze. The own checks add
 the scan shift through all 16 chains, the four-state run from reset, the clock-gate enables, the floorplan and
 pin-order rules, the Vt share, the layer RC against extraction, the global-route slack correlation and the
-stage margins (tables in [runs/r14_correlation.rst](runs/r14_correlation.rst)).
+stage margins (tables in [runs/r17_correlation.rst](runs/r17_correlation.rst)).
 
 Estimates: the register files have a typical-only Liberty view, so their timing with its 10% derate, the power
 (31.24 mW of the 64.92 mW are the register files, as the specification states for analysis) and the static drop
 rest on that model. The register files are empty cells in the GDS and black boxes to DRC and LVS.
 
-Open weaknesses, none of them a miss of a limit: hold at FF has 4.4 ps of slack, the M7 capacitance of the
+Open weaknesses, none of them a miss of a limit: hold at FF has 7.4 ps of slack, 0.6 ps less than the 8 ps
+that the routed repair keeps, since the sign-off extraction reads the worst hold path 0.7 ps below the flow's; the M7 capacitance of the
 fitted layer values lies 4.5% from extraction against the 5% limit, the global route leaves three gcells one
-track over capacity, which the detailed router clears with no violation, and the block places 109,031 cells
+track over capacity, which the detailed router clears with no violation, and the block places 109,060 cells
 against the estimate of about 80,000 at the smallest `ENTRIES` that keeps the workload's predictions (run 3
 record).
 
@@ -78,7 +81,7 @@ own check `make gate-enable-sim` runs the bench with a monitor on every clock ga
 the gates left open. Survivor 20 can only be seen by an AGU address earlier than the interface allows, and the
 testbench asserts that rule on its own stimulus.
 
-Hold repair leaves 3,268 hold buffers in the final layout (run 13 record), against 8,308 in run 9. The
+Hold repair leaves 3,297 hold buffers in the final layout (run 16 record), against 8,308 in run 9. The
 specification breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking and
 timing, Hold buffers).
 
@@ -92,7 +95,7 @@ make layer-rc-write margins-write FIT_SOURCE=...      # write the block's layer 
 make risk-paths                                       # worst setup path of each risk class, final layout
 make views views-sdc-check                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
 make floorplan-picture image-route                    # small floorplan picture, routed picture
-make ir-map IR_MAP=runs/r14_ir                        # drop maps of the last sign-off run
+make ir-map IR_MAP=runs/r17_ir                        # drop maps of the last sign-off run
 make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock-gate enables
 make model                                            # Murphi models of the entry protocol (outside CI)
 make signoff SIGNOFF_ARGS=--record                    # the whole flow, every own check and the sign-off run

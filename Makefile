@@ -36,7 +36,7 @@ CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC)
 # block files that every session of the place-and-route program reads through flow/common.tcl
 BLOCK_SHARED = $(BLOCK_SETTINGS) $(LAYER_RC)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad margins-write risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad equiv equiv-bad model ci signoff release correlation-record ir-map views views-sdc-check views-sdc-check-bad clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad margins-write risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad monitor-sim-bad equiv equiv-bad model ci signoff release correlation-record ir-map views views-sdc-check views-sdc-check-bad clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -297,7 +297,7 @@ SCAN_NETLIST ?= $(B)/6_final.v
 SCAN_CHAINS = $(B)/reports/scan_chains.txt
 SIM_DIR = $(B)/sim
 SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)" SCAN_BENCH=$(SCAN_BENCH) XPROP_BENCH=$(XPROP_BENCH) \
-  GATE_MONITOR=$(GATE_MONITOR)
+  GATE_MONITOR="$(GATE_MONITOR)"
 
 $(B)/3_3_place.v: $(STAMPS)/place_detail.ok scripts/write_netlist.tcl
 	INPUT=$(B)/3_3_place.odb OUTPUT=$@ $(PNR) scripts/write_netlist.tcl > $(LOGS)/3_3_netlist.log 2>&1
@@ -328,8 +328,8 @@ xprop-sim-bad:
 	  $(filter-out %_pkg.sv $(XPROP_BAD_FILE),$(RTL)) $(XPROP_BAD_COPY)
 	@echo "xprop-sim-bad: PASS, the unknown state was caught"
 
-# every bench run with the clock-gate monitor bound into the design: each gate opens exactly when the
-# specification says
+# every bench run with the block's monitors bound into the design: each clock gate opens exactly when the
+# specification says, and the block's other monitors hold what the specification states of internal state
 gate-enable-sim:
 	$(SIM_ENV) scripts/gate_enable_sim.sh $(SIM_DIR)/gate_enable $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 
@@ -342,6 +342,19 @@ gate-enable-sim-bad:
 	! $(SIM_ENV) scripts/gate_enable_sim.sh $(SIM_DIR)/gate_enable_bad $(filter %_pkg.sv,$(RTL)) \
 	  $(filter-out %_pkg.sv $(GATE_BAD_FILE),$(RTL)) $(GATE_BAD_COPY)
 	@echo "gate-enable-sim-bad: PASS, the gates left open were caught"
+
+# the same runs must fail on a copy of the RTL with the block's second edit, which only a monitor inside the design
+# can see, and fail with the message that the block names
+MONITOR_BAD_COPY = $(SIM_DIR)/monitor_bad/$(notdir $(MONITOR_BAD_FILE))
+monitor-sim-bad:
+	@rm -rf $(SIM_DIR)/monitor_bad && mkdir -p $(SIM_DIR)/monitor_bad
+	sed '$(MONITOR_BAD_EDIT)' $(MONITOR_BAD_FILE) > $(MONITOR_BAD_COPY)
+	! cmp -s $(MONITOR_BAD_FILE) $(MONITOR_BAD_COPY)
+	! $(SIM_ENV) scripts/gate_enable_sim.sh $(SIM_DIR)/monitor_bad $(filter %_pkg.sv,$(RTL)) \
+	  $(filter-out %_pkg.sv $(MONITOR_BAD_FILE),$(RTL)) $(MONITOR_BAD_COPY)
+	@grep -l -F '$(MONITOR_BAD_MESSAGE)' $(SIM_DIR)/monitor_bad/run_*.log > /dev/null || \
+	  { echo "monitor-sim-bad: the runs failed, but none with '$(MONITOR_BAD_MESSAGE)'" >&2; exit 1; }
+	@echo "monitor-sim-bad: PASS, the edit was caught by the monitor"
 
 # equivalence of the last netlist with the RTL, the placed one until the finish stage writes its own
 EQUIV_STAGE ?= 3_3_place
@@ -371,7 +384,7 @@ endif
 # continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) gate-enable-sim gate-enable-sim-bad
+	$(MAKE) gate-enable-sim gate-enable-sim-bad monitor-sim-bad
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(B)/3_3_place.def
 	$(MAKE) check
@@ -382,7 +395,7 @@ ci:
 
 # whole sign-off from a clean build: every own check runs, then the sign-off command; an own check that fails
 # must stand in signoff/pending under its target's name. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS = check xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad check-route check-route-bad power-sources \
+OWN_CHECKS = check xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad monitor-sim-bad check-route check-route-bad power-sources \
   layer-rc layer-rc-bad slack-correlation slack-correlation-bad stage-drift stage-drift-bad risk-paths risk-paths-bad \
   scan-sim scan-sim-bad equiv views-sdc-check views-sdc-check-bad
 

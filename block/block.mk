@@ -50,9 +50,13 @@ PIN_ORDER_BAD = tests/cases/pin_order_swapped.csv
 XPROP_BAD_FILE = rtl/rfp_probe.sv
 XPROP_BAD_EDIT = s/turn <= 1.b0;/turn <= turn;/
 EQUIV_BAD_OUTPUT = cmpl_valid[0]
-GATE_MONITOR = tb/rfp_gate_monitor.sv
+GATE_MONITOR = tb/rfp_gate_monitor.sv tb/rfp_record_monitor.sv
 GATE_BAD_FILE = rtl/rfp_dispatch.sv
 GATE_BAD_EDIT = s/(|a1_clear\[GROUP\*g +: GROUP\])/1'"'"'b1/
+# row 57 of the LQ record keeps 8 instead of 0 in its context low bits between its D1 and D4 writes
+MONITOR_BAD_FILE = rtl/rfp_dispatch.sv
+MONITOR_BAD_EDIT = s/low  <= '"'"'0;/low  <= LOW_W'"'"'(R == 57 ? 8 : 0);/
+MONITOR_BAD_MESSAGE = between their D1 and D4 writes
 
 # path classes of the risk-path report, and a table that breaks two of them
 RISK_CLASSES = $(BLOCK)/risk_classes.tcl

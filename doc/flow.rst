@@ -60,6 +60,16 @@ Variable                                    rfp                                 
                                             that takes a reset away
 ``EQUIV_BAD_OUTPUT``                        the output whose buffer becomes     ``equiv-bad``
                                             an inverter
+``GATE_MONITOR``                            the monitors bound into the         ``gate-enable-sim`` and its
+                                            design: every clock gate's          bad inputs
+                                            enable, and the LQ-record rows
+                                            between their D1 and D4 writes
+``GATE_BAD_FILE``, ``GATE_BAD_EDIT``        an RTL file and a ``sed`` edit      ``gate-enable-sim-bad``
+                                            that leaves LQ-record gates open
+``MONITOR_BAD_FILE``, ``MONITOR_BAD_EDIT``  an RTL file and a ``sed`` edit      ``monitor-sim-bad``
+                                            that leaves a row's context low
+                                            bits non-zero after its D1 write
+``MONITOR_BAD_MESSAGE``                     the monitor's words for that fault  ``monitor-sim-bad``
 ==========================================  ==================================  ================================
 
 ``settings.tcl`` sets:

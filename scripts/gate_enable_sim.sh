@@ -1,8 +1,10 @@
 #!/bin/bash
 # usage: scripts/gate_enable_sim.sh WORK_DIR RTL_FILE...
-# Runs every run of the testbench with the clock-gate monitor bound into the design, so that a clock gate that
-# opens in a cycle other than the ones the specification states fails the run. SIMULATE, MODELS and GATE_MONITOR
-# come from make; the bench and its runs are read from design.json.
+# Runs every run of the testbench with the block's monitors bound into the design (GATE_MONITOR, one or more
+# files): for rfp, one on every clock gate, so that a gate that opens in a cycle other than the ones the
+# specification states fails the run, and one on the LQ record, so that a row whose context low bits or confidence
+# are not zero between its D1 and D4 writes fails it. SIMULATE, MODELS and GATE_MONITOR come from make; the bench
+# and its runs are read from design.json.
 set -uo pipefail
 
 work=$1
@@ -49,7 +51,7 @@ for run in "${runs[@]}"; do
 done
 
 if [ $failed -eq 0 ]; then
-  echo "gate-enable-sim: PASS, ${#runs[@]} runs with the clock-gate monitor"
+  echo "gate-enable-sim: PASS, ${#runs[@]} runs with the monitors of $monitor"
   exit 0
 fi
 echo "gate-enable-sim: FAIL, $failed of ${#runs[@]} runs"

@@ -86,6 +86,15 @@ package rfp_ref_pkg;
   bit [LQ_GROUPS-1:0] lq_gate_expected = '0;
   longint lq_gate_cycle = 0;
 
+  // LQ-record rows between their D1 and D4 writes, whose context low bits and confidence must read as zero, with what
+  // the record monitor saw
+  localparam int LQ_ROWS = 128;
+  int lq_row_monitors = 0;
+  int lq_row_monitor_rows = 0;
+  longint lq_row_checked = 0;
+  int lq_row_errors = 0;
+  bit [LQ_ROWS-1:0] lq_row_cleared = '0;
+
   // group of an LQ-record gate from the path of its cell, -1 for every other gate
   function automatic int lq_gate_group(string path);
     int start;

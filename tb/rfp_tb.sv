@@ -212,6 +212,9 @@ module rfp_tb;
   bit gate_rst_pin [8];
   bit [LQ_GROUPS-1:0] gate_dispatch_groups [8];
   bit [LQ_GROUPS-1:0] gate_agu_groups [8];
+  // LQ IDs dispatched at the pins by cycle modulo 8, and whether a lane's LQ ID or bank was not known
+  bit [LQ_ROWS-1:0] row_dispatch [8];
+  bit row_dispatch_unknown [8];
   longint gate_first_cycle;
   bit gate_monitor_required;
 
@@ -293,6 +296,8 @@ module rfp_tb;
       gate_rst_pin[i] = 0;
       gate_dispatch_groups[i] = '0;
       gate_agu_groups[i] = '0;
+      row_dispatch[i] = '0;
+      row_dispatch_unknown[i] = 0;
     end
     gate_first_cycle = 0;
 
@@ -388,6 +393,7 @@ module rfp_tb;
     drive_inputs();
     check_agu_distance();
     expect_lq_gates();
+    expect_lq_rows();
     -> cycle_done;
   end
 
@@ -680,6 +686,74 @@ module rfp_tb;
       open |= gate_dispatch_groups[(cycle - 4) % 8];
     lq_gate_expected = open;
     lq_gate_cycle = cycle;
+  endfunction
+
+  // A dispatch at the pins in cycle t writes its row at the edge that closes cycle t + 1 if rst was low in cycle t,
+  // clearing the context low bits and confidence, and writes them again at the edge that closes cycle t + 4. The edges
+  // that close cycles t + 2 to t + 4 therefore see the row cleared, unless another dispatch of the same LQ ID from
+  // cycle t - 3 on writes it in between; such rows, and every row after a cycle whose lanes were unknown or shared a
+  // bank, are not judged.
+  function automatic void expect_lq_rows();
+    int slot;
+    bit [LQ_ROWS-1:0] cleared;
+    bit [3:0] banks;
+    slot = int'(cycle % 8);
+    row_dispatch[slot] = '0;
+    row_dispatch_unknown[slot] = 0;
+    banks = '0;
+    for (int lane = 0; lane < DISPATCH_LANES; lane++) begin
+      bit [6:0] id;
+      id = disp_lqid[7*lane +: 7];
+      if (disp_valid[lane] === 1'b1) begin
+        if ($isunknown(id) || banks[id[1:0]])
+          row_dispatch_unknown[slot] = 1;
+        else begin
+          row_dispatch[slot][id] = 1'b1;
+          banks[id[1:0]] = 1'b1;
+        end
+      end else if (disp_valid[lane] !== 1'b0)
+        row_dispatch_unknown[slot] = 1;
+    end
+    cleared = '0;
+    for (int age = 2; age <= 4; age++) begin
+      longint t;
+      bit [LQ_ROWS-1:0] others;
+      bit unknown;
+      t = cycle - age;
+      if (t < 0 || rst_during(t))
+        continue;
+      others = '0;
+      unknown = row_dispatch_unknown[t % 8];
+      for (longint u = t - 3; u < cycle; u++)
+        if (u >= 0 && u != t) begin
+          others |= row_dispatch[u % 8];
+          unknown |= row_dispatch_unknown[u % 8];
+        end
+      if (!unknown)
+        cleared |= row_dispatch[t % 8] & ~others;
+    end
+    lq_row_cleared = cleared;
+  endfunction
+
+  // The record monitor has a file of its own too. With +gate_monitor it must be found once, in a dispatch unit of
+  // 128 rows, and have compared rows.
+  function automatic void check_lq_rows();
+    if (lq_row_monitors == 0) begin
+      if (gate_monitor_required)
+        scoreboard.error(cycle, "+gate_monitor given, but no dispatch unit carries the record monitor");
+      else
+        $display("LQ-record rows: no monitor in this build, cleared rows not compared");
+      return;
+    end
+    if (lq_row_monitors != 1 || lq_row_monitor_rows != LQ_ROWS)
+      scoreboard.error(cycle, $sformatf("%0d record monitors of %0d rows found, expected 1 of %0d", lq_row_monitors,
+                                        lq_row_monitor_rows, LQ_ROWS));
+    if (lq_row_checked == 0)
+      scoreboard.error(cycle, "the record monitor compared no row between its D1 and D4 writes");
+    if (lq_row_errors > 0)
+      scoreboard.error(cycle, $sformatf("%0d LQ-record rows differ from zero between their D1 and D4 writes",
+                                        lq_row_errors));
+    $display("LQ-record rows: %0d row-cycles compared between D1 and D4 writes", lq_row_checked);
   endfunction
 
   // The gate monitors have a file of their own that the bench leaves out. A build that adds it runs with
@@ -1296,6 +1370,7 @@ module rfp_tb;
   task automatic finish_test();
     wait_cycles(4);
     check_lq_gates();
+    check_lq_rows();
     $display("summary: %0d errors, %0d failed requirements, %0d cycles", scoreboard.errors, failures, cycle);
     if (scoreboard.errors == 0 && failures == 0)
       $display("BENCH PASS");

@@ -50,13 +50,15 @@ hold margin of the routed repair, 8 ps instead of 3 ps (run 15 record).
 Released as 1.0 at commit 55d6fe4. Run 17 rebuilt the block by `make release` from an empty build folder, every
 own check passed, and the sign-off command, run with `--release` against the locked limits and the record of
 run 16, gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Nothing
-stands in [signoff/pending](signoff/pending).
+stands in [signoff/pending](signoff/pending). The commits after 55d6fe4 add run records, documents and the
+LQ-record monitor of the own checks, and change no RTL and no input of synthesis or of a layout stage.
 
 Signed off: function on the RTL and on the synthesized and final netlists (bench, coverage, mutants,
 equivalence), clock-domain crossings, setup and hold in `func` and `shift` at SS and FF on extracted wires with
 5% OCV, the port budgets and the skew at the port registers, slew and capacitance, placement, routing, the supply grid and its
 static drop, DRC and LVS as far as the kit's decks go, and the outline frozen at RTL freeze. The own checks add
-the scan shift through all 16 chains, the four-state run from reset, the clock-gate enables, the floorplan and
+the scan shift through all 16 chains, the four-state run from reset, the clock-gate enables, the LQ-record rows
+between their D1 and D4 writes, the floorplan and
 pin-order rules, the Vt share, the layer RC against extraction, the global-route slack correlation and the
 stage margins (tables in [runs/r17_correlation.rst](runs/r17_correlation.rst)).
 
@@ -78,8 +80,14 @@ late paths twice the spacing as a rule between two routes, so that the estimate 
 The sign-off mutant check catches 29 of 30 mutants and 18 of 20 in control logic. Survivors 92 and 95 only open
 an LQ-record clock gate more often than needed, and the sign-off bench may not reach inside the design, so the
 own check `make gate-enable-sim` runs the bench with a monitor on every clock gate, which fails every run with
-the gates left open. Survivor 20 can only be seen by an AGU address earlier than the interface allows, and the
-testbench asserts that rule on its own stimulus.
+the gates left open. Survivor 20 leaves 8 instead of 0 in the context low bits of LQ-record row 57 between its D1
+and D4 writes, which no AGU address read at the pins can see, since the interface puts the AGU address four or
+more cycles after dispatch, after the D4 write, and the testbench asserts that rule on its own stimulus. The same
+own check therefore also binds a monitor into the dispatch unit that compares each row between its D1 and D4
+writes with zero, as the specification states (LQ record); `make monitor-sim-bad` makes survivor 20's change and
+fails all 12 runs, where the bench without the monitors passes all 12 (record in
+[runs/lq_record_monitor.rst](runs/lq_record_monitor.rst)). The sign-off command's mutant figures stay as they are,
+since its bench runs without the monitors.
 
 Hold repair leaves 3,297 hold buffers in the final layout (run 16 record), against 8,308 in run 9. The
 specification breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking and
@@ -96,7 +104,7 @@ make risk-paths                                       # worst setup path of each
 make views views-sdc-check                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
 make floorplan-picture image-route                    # small floorplan picture, routed picture
 make ir-map IR_MAP=runs/r17_ir                        # drop maps of the last sign-off run
-make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock-gate enables
+make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock gates and LQ record
 make model                                            # Murphi models of the entry protocol (outside CI)
 make signoff SIGNOFF_ARGS=--record                    # the whole flow, every own check and the sign-off run
 make correlation-record RUN=N                         # correlation tables of this build into runs/
@@ -115,8 +123,8 @@ what another block supplies.
 The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow at full size through fill and the GDS, the early sign-off
 check on the placed design, the floorplan, scan and routed-design checks, the scan shift simulation and the
-equivalence check of the final netlist, and the bench with the clock-gate monitor, each own check also on a bad
-input. `make signoff` runs every own check
+equivalence check of the final netlist, and the bench with the clock-gate and LQ-record monitors, each own check
+also on a bad input. `make signoff` runs every own check
 and then the whole sign-off command, and fails on any miss that [signoff/pending](signoff/pending) does not list.
 
 ## Tools

@@ -16,3 +16,4 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 15,e74bf17,32,routed repair and sign-off slack (trial on run 14's routing),+57.2 (sign-off),0,+7.4 (sign-off),3,0,109060,15661,r15_hold_margin.rst
 16,8c4d66d,32,sign-off (GDS); SIGNOFF PASS,+57.2 (sign-off),0,+7.4 (sign-off),3,0,109060,15661,r16_signoff.rst
 17,55d6fe4,32,release (GDS); SIGNOFF PASS,+57.2 (sign-off),0,+7.4 (sign-off),3,0,109060,15661,r17_release.rst
+18,19c3d97,32,release (GDS); SIGNOFF PASS; layout of run 17,+57.2 (sign-off),0,+7.4 (sign-off),3,0,109060,15661,r18_release.rst

@@ -51,7 +51,10 @@ Released as 1.0 at commit 55d6fe4. Run 17 rebuilt the block by `make release` fr
 own check passed, and the sign-off command, run with `--release` against the locked limits and the record of
 run 16, gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Nothing
 stands in [signoff/pending](signoff/pending). The commits after 55d6fe4 add run records, documents and the
-LQ-record monitor of the own checks, and change no RTL and no input of synthesis or of a layout stage.
+LQ-record monitor of the own checks, and change no RTL and no input of synthesis or of a layout stage. Run 18
+repeated `make release` on commit 19c3d97, with the monitor among the own checks: the same verdict, the same final
+DEF and netlist, and every sign-off figure the same but the simulation's wall time
+([runs/r18_release.rst](runs/r18_release.rst)).
 
 Signed off: function on the RTL and on the synthesized and final netlists (bench, coverage, mutants,
 equivalence), clock-domain crossings, setup and hold in `func` and `shift` at SS and FF on extracted wires with

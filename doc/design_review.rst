@@ -12,7 +12,8 @@ and its result. The testbench runs named there are the twelve runs of the
 sign-off command's bench check, which passed in run 13, the whole sign-off
 run of commit df4b428 from an empty build, in run 14, the release run of
 commit b8356aa, in run 16, the whole sign-off run of commit 8c4d66d, in
-run 17, the release run of commit 55d6fe4, and in CI. The protocol models
+run 17, the release run of commit 55d6fe4, in run 18, the release run of
+commit 19c3d97, and in CI. The protocol models
 ran with ``make model`` at commit d78ffff: the message model reached 82,664
 states and the pipeline model 72,706, with no error.
 

@@ -27,7 +27,7 @@ half size. ``r17_correlation.rst``, ``r14_correlation.rst``, ``r13_correlation.r
 are written by ``make correlation-record RUN=17`` (and ``RUN=14``, ``RUN=13``, ``RUN=12``) from those runs' own
 checks. The drop maps ``r17_ir_*.png``, ``r14_ir_*.png``, ``r13_ir_*.png``, ``r12_ir_*.png`` and
 ``r09_ir_*.png`` are drawn by ``make ir-map`` from the node voltages of runs 17, 14, 13, 12 and 9.
-Run 18 is ``make release`` on the commit that added that monitor; its layout and figures are those of run 17, so
+Run 18 is ``make release`` on commit 19c3d97, which has that monitor; its layout and figures are those of run 17, so
 it drew no pictures or tables of its own. ``lq_record_monitor.rst`` records the monitor that the own clock-gate check binds into the LQ record for surviving
 mutant 20, and the simulations that show it catches the mutant's change; it changes no layout. ``r15_hold_margin.rst`` records a trial of the routed repair's hold margin on a copy of run 14's build, which ran
 only the slack and electrical groups of the sign-off command.

@@ -49,6 +49,11 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# register enables become clock gates, also behind the design's own gates
+# The rows of the LQ record and the fields of each entry load under enables of their own behind their group's
+# gate, which is open whenever any row of the group is written.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
 # inner stages guide the equivalence checker and leave the netlist as it is
 set stages [file join $build synth_stages]
 file delete -force $stages

@@ -39,8 +39,47 @@ foreach inst [$block getInsts] {
   [$inst findITerm SI] connect [dict get $nets D]
   incr swapped
 }
+
+# test enables of the clock gates
+# The gates that synthesis puts on register enables hold their test enable low, so shift would stop every
+# register behind them. Each one takes the scan enable, as the gates of the design's own wrapper do.
+set gates 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    lappend old_nets $net
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr gates
+}
+
+# tie cells left without loads
+foreach net [lsort -unique $old_nets] {
+  set loads 0
+  set tie NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0 && $tie ne "NULL"} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
 global_connect
-puts "scan flops: $swapped"
+puts "scan flops: $swapped, clock gates given the scan enable: $gates"
 
 # cell area as the design enters placement, which the floorplan check holds to the starting utilization
 set dbu [$block getDbUnitsPerMicron]

@@ -4,6 +4,9 @@
 set core_clock clk
 set register_port_clock clk_reg
 
+# delay cell that buffers an input port whose loads are registers alone, for the inputs' hold
+set input_delay_cell HB4xp67_ASAP7_75t_R
+
 # scan
 set scan_enable_port scan_en
 set scan_in_port scan_in

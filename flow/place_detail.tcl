@@ -6,6 +6,39 @@ estimate_parasitics -placement
 
 # repair
 buffer_ports
+
+# input port buffers
+# An input's minimum delay is zero at the mean clock arrival, so each register that captures an input needs hold
+# delay behind its port. Where a port's buffer drives register data pins alone, it becomes a delay cell: the
+# delay then stands in the placement from the start, and hold repair adds no cells there.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $input_delay_cell]
+set delayed {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set registers_only 1
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && !([string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "D")} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    $buffer swapMaster $delay_master
+    lappend delayed [$buffer getName]
+  }
+}
+if {[llength $delayed] > 0} {
+  set_dont_touch [get_cells $delayed]
+}
+puts "input port buffers made delay cells: [llength $delayed]"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $place_setup_margin
 

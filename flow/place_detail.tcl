@@ -42,6 +42,53 @@ puts "input port buffers made delay cells: [llength $delayed]"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $place_setup_margin
 
+# tie cells
+# Repair gives every tied pin a tie cell of its own beside it, which at the macros' constant inputs comes to over
+# a thousand cells. The tied pins of one macro share one tie cell of each kind instead, since a constant net
+# has no timing and the tie cells have no load limit.
+set ties_removed 0
+set tie_nets {}
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
+  set kept [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set kind [[[$driver getInst] getMaster] getName]
+    if {![dict exists $kept $kind]} {
+      dict set kept $kind $net
+      lappend tie_nets [$net getName]
+      continue
+    }
+    set shared [dict get $kept $kind]
+    if {$net eq $shared} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $shared
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+  }
+}
+if {[llength $tie_nets] > 0} {
+  set_dont_touch [get_nets $tie_nets]
+}
+puts "tie cells at macro pins: $ties_removed removed, [llength $tie_nets] left"
+
 # legal placement
 detailed_placement
 optimize_mirroring

@@ -4,6 +4,12 @@
 set core_clock clk
 set register_port_clock clk_reg
 
+# planned clock arrivals at placement, in ps ahead of the registers at the slow corner
+# Run 18's tree clocked its 93 clock gates, each over a branch of 42 to 448 registers, 90 to 155 ps ahead of the
+# mean register arrival. A gate over a few registers leads them by its own delay alone. The gate lead is given as
+# the lead of a small gate, the most registers of a small gate, and the lead of a large gate.
+set planned_gate_lead {40 16 110}
+
 # delay cell that buffers an input port whose loads are registers alone, for the inputs' hold
 set input_delay_cell HB4xp67_ASAP7_75t_R
 

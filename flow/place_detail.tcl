@@ -2,6 +2,7 @@ source flow/common.tcl
 source $margins_file
 read_sdc $func_sdc
 free_scan_enable {""}
+plan_clock_arrivals
 estimate_parasitics -placement
 
 # repair

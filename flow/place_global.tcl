@@ -1,6 +1,7 @@
 source flow/common.tcl
 read_sdc $func_sdc
 free_scan_enable {""}
+plan_clock_arrivals
 
 # placement
 # timing weights the nets and the router's estimate swells crowded cells; the density leaves room for repair

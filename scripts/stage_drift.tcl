@@ -8,7 +8,7 @@ file mkdir $work_dir
 set endpoint_count 2000
 set least_matched 95.0
 set stages {
-  cts          {placement    place_setup_margin "placement estimate, ideal clocks"}
+  cts          {placement    place_setup_margin "placement estimate, planned clocks"}
   route_global {"clock tree" cts_setup_margin   "placement estimate, propagated clocks"}
   route_detail {"global route" grt_setup_margin "global-route estimate"}
 }
@@ -63,6 +63,9 @@ if {[dict exists $stages $stage]} {
     set ::clock_tree_built 1
   }
   read_sdc $func_sdc
+  if {$stage eq "cts"} {
+    plan_clock_arrivals
+  }
   write_endpoint_slacks $work_dir/$stage.txt "[file tail $input] (time [file mtime $input]), $parasitics"
   exit
 }

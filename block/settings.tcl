@@ -18,6 +18,13 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains 16
+# A scan link meets hold without a delay cell where the capturing flop's late clock, less the launching flop's
+# early clock and the pessimism that their common tree path takes back, stays within this budget in ps at the
+# fast corner: the clock-to-output of about 33 ps less the 8 ps uncertainty, the scan input's hold of about
+# 7 ps and the routed repair's 8 ps margin. Such a link is taken in place of the link to the nearest flop only
+# if it is at most the reach in um longer.
+set scan_link_budget 10
+set scan_safe_reach 10.0
 
 # outline
 # Frozen at RTL freeze, so that no resynthesis or ECO moves the die. The synthesized cells, flops at scan size,

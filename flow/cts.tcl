@@ -85,6 +85,23 @@ proc ungated_port {inst} {
   }
 }
 
+# the clock port above a clock net, through tree buffers and clock gates
+proc ungated_clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[is_buffer $inst] ? "A" : "CLK"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 # leaf buffers of the ungated branches, by clock port
 set leaves {}
 foreach inst [$block getInsts] {
@@ -177,8 +194,45 @@ global_connect
 detailed_placement
 
 # scan chains by leaf net
+# Each link is judged by the clocks of its flops at the fast corner, where hold binds: the early and late
+# arrival at each flop, and at each tree net above it, so that the common path of a link is known.
 source flow/scan_order.tcl
-scan_reorder $report_dir/scan_chains.txt
+proc clock_pin_arrival {pin scene clock} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+set scan_clocks [dict create]
+set net_arrival [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set clock [expr {[ungated_clock_port $net] eq $register_port_clock ? $register_port_clock : $core_clock}]
+  set arrival [clock_pin_arrival [get_pins "[$inst getName]/CLK"] func_fast $clock]
+  set path {}
+  while {[llength [$net getBTerms]] == 0 && [set driver [driver_of $net]] ne "NULL"} {
+    set key [$net getName]
+    if {![dict exists $net_arrival $key]} {
+      set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      dict set net_arrival $key [clock_pin_arrival $pin func_fast $clock]
+    }
+    lappend path $key [dict get $net_arrival $key]
+    set upstream [expr {[is_buffer [$driver getInst]] ? "A" : "CLK"}]
+    set input [[$driver getInst] findITerm $upstream]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict set scan_clocks [string map {\\ {}} [$inst getName]] [list $arrival $path]
+}
+scan_reorder $report_dir/scan_chains.txt $scan_clocks $scan_link_budget $scan_safe_reach
 
 # constraints with the tree
 # the port budgets now count from the mean arrival at the registers

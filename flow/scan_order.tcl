@@ -53,9 +53,14 @@ proc scan_chain_segments {gate} {
 }
 
 # A walk along the old order: from each flop the chain goes on to the nearest flop on the same leaf net within
-# a short distance, else to the nearest flop, among the next flops of the old order that are still free. The
-# window keeps the chain on its strip and leaves no flop far behind.
-proc scan_leaf_order {segment {window 200} {reach 15.0}} {
+# a short distance, else to the nearest flop to which the link meets hold by its clocks alone, else to the
+# nearest flop, among the next flops of the old order that are still free. The window keeps the chain on its
+# strip and leaves no flop far behind. A link meets hold by its clocks where the capturing flop's late clock,
+# less the launching flop's early clock and the pessimism that their common tree path takes back, stays within
+# the clock-to-output that is left at the fast corner (safe_budget). Such a link is taken only where it is at
+# most safe_reach um longer than the link to the nearest flop: the scan wire loads the launching flop's output,
+# which also drives the logic, and longer links slowed the LQ record's read paths by up to 120 ps.
+proc scan_leaf_order {segment clocks safe_budget safe_reach {window 200} {reach 15.0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count [expr {[llength $segment] - 1}]
   if {$count < 2} {
@@ -67,13 +72,19 @@ proc scan_leaf_order {segment {window 200} {reach 15.0}} {
     set x($index) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y($index) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set leaf($index) [[$inst findITerm CLK] getNet]
+    lassign [scan_clock_of $clocks $inst] arrival($index) path($index)
   }
   set free [lrange [lsort -integer [array names x]] 1 end]
   set current 0
   set order [list [lindex $segment 0]]
   while {[llength $free] > 0} {
+    array unset on_path
+    array set on_path $path($current)
+    set launch [lindex $arrival($current) 0]
     set best_same -1
     set best_same_distance $reach
+    set best_safe -1
+    set best_safe_distance 1e30
     set best_any -1
     set best_any_distance 1e30
     foreach index [lrange $free 0 [expr {$window - 1}]] {
@@ -82,17 +93,60 @@ proc scan_leaf_order {segment {window 200} {reach 15.0}} {
         set best_same $index
         set best_same_distance $distance
       }
+      if {$distance < $best_safe_distance} {
+        set pessimism 0.0
+        foreach {net times} $path($index) {
+          if {[info exists on_path($net)]} {
+            set pessimism [expr {[lindex $times 1] - [lindex $times 0]}]
+            break
+          }
+        }
+        if {[lindex $arrival($index) 1] - $launch - $pessimism <= $safe_budget} {
+          set best_safe $index
+          set best_safe_distance $distance
+        }
+      }
       if {$distance < $best_any_distance} {
         set best_any $index
         set best_any_distance $distance
       }
     }
-    set current [expr {$best_same >= 0 ? $best_same : $best_any}]
+    if {$best_same >= 0} {
+      set current $best_same
+    } elseif {$best_safe >= 0 && $best_safe_distance <= $best_any_distance + $safe_reach} {
+      set current $best_safe
+    } else {
+      set current $best_any
+    }
     set free [lreplace $free [set at [lsearch -exact -integer -sorted $free $current]] $at]
     lappend order [lindex $segment $current]
   }
   lappend order [lindex $segment end]
   return $order
+}
+
+# a flop's early and late clock arrival and its tree path up from the leaf net, as pairs of net and arrivals
+proc scan_clock_of {clocks inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $clocks $name]} {
+    error "scan order: no clock arrival for $name"
+  }
+  return [dict get $clocks $name]
+}
+
+# the capturing flop's late clock less the launching flop's early clock and the common path's pessimism, in ps
+proc scan_link_cost {clocks launch capture} {
+  lassign [scan_clock_of $clocks $launch] launch_arrival launch_path
+  lassign [scan_clock_of $clocks $capture] capture_arrival capture_path
+  array set on_path $launch_path
+  set pessimism 0.0
+  foreach {net times} $capture_path {
+    if {[info exists on_path($net)]} {
+      set pessimism [expr {[lindex $times 1] - [lindex $times 0]}]
+      break
+    }
+  }
+  return [expr {[lindex $capture_arrival 1] - [lindex $launch_arrival 0] - $pessimism}]
 }
 
 proc scan_length {order} {
@@ -109,11 +163,13 @@ proc scan_length {order} {
   return [expr {$length / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-proc scan_reorder {report_file} {
+proc scan_reorder {report_file clocks safe_budget safe_reach} {
   set block [ord::get_db_block]
   set handle [open $report_file w]
   set before 0
   set after 0
+  set unsafe_before 0
+  set unsafe_after 0
   set old_nets {}
   set chained 0
   set length_before 0.0
@@ -123,7 +179,7 @@ proc scan_reorder {report_file} {
     set items {}
     set new_segments {}
     foreach segment $segments {
-      set order [scan_leaf_order $segment]
+      set order [scan_leaf_order $segment $clocks $safe_budget $safe_reach]
 
       # the segment's input net passes to its new first flop, each later flop takes its predecessor's output
       set input [[[lindex $segment 0] findITerm SI] getNet]
@@ -140,6 +196,9 @@ proc scan_reorder {report_file} {
       foreach old $segment new $order {
         if {$old ne [lindex $segment 0] && [[$old findITerm CLK] getNet] ne [[$old_previous findITerm CLK] getNet]} {
           incr before
+          if {[scan_link_cost $clocks $old_previous $old] > $safe_budget} {
+            incr unsafe_before
+          }
         }
         set old_previous $old
       }
@@ -147,6 +206,9 @@ proc scan_reorder {report_file} {
       foreach inst $order {
         if {$new_previous ne "" && [[$inst findITerm CLK] getNet] ne [[$new_previous findITerm CLK] getNet]} {
           incr after
+          if {[scan_link_cost $clocks $new_previous $inst] > $safe_budget} {
+            incr unsafe_after
+          }
         }
         set new_previous $inst
       }
@@ -200,7 +262,9 @@ proc scan_reorder {report_file} {
   if {$chained != $flops} {
     error "the chains hold $chained of $flops scan flops"
   }
-  puts [format "scan order: %d chains, scan paths between leaf nets %d before and %d after, scan wire %.0f um\
-    before and %.0f um after, %d buffers without loads removed" $chain $before $after $length_before $length_after $removed]
-  return [list $before $after]
+  puts [format "scan order: %d chains, scan paths between leaf nets %d before and %d after, of which over the hold\
+    budget of %.0f ps by their clocks %d before and %d after, scan wire %.0f um before and %.0f um after, %d\
+    buffers without loads removed" $chain $before $after $safe_budget $unsafe_before $unsafe_after $length_before \
+    $length_after $removed]
+  return [list $before $after $unsafe_before $unsafe_after]
 }

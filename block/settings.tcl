@@ -10,6 +10,12 @@ set register_port_clock clk_reg
 # the lead of a small gate, the most registers of a small gate, and the lead of a large gate.
 set planned_gate_lead {40 16 110}
 
+# a clock gate drives up to this many registers without a tree of its own
+set gate_drive_limit 8
+
+# the macros' clock pins hang this many tree stages above the nearest leaf buffer of the registers
+set macro_clock_lead 2
+
 # delay cell that buffers an input port whose loads are registers alone, for the inputs' hold
 set input_delay_cell HB4xp67_ASAP7_75t_R
 

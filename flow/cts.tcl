@@ -46,14 +46,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# gates over a few registers
+# Most gates that synthesis puts on register enables have five to eight registers beside them, which the gate
+# drives itself. Their clock nets are held out of the tree builder, which would give each one a root buffer of
+# its own, and the tree is balanced with the gates' own delay.
+set small_gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set registers [lmap iterm $sinks {expr {[string match SDF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+  if {[llength $registers] == [llength $sinks] && [llength $registers] <= $gate_drive_limit} {
+    lappend small_gate_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $small_gate_nets]
+puts "clock nets of gates over at most $gate_drive_limit registers held out of the tree: [llength $small_gate_nets]"
+
 # trees
 set tree_cells [tech_list cts_cells.txt]
 set max_slew 55
 set max_skew 25
-clock_tree_synthesis -buf_list $tree_cells -root_buf [lindex $tree_cells end] -no_inverters \
+# Every gated clock net is a root of its own, most of them over a few registers, so the root cell is the smallest
+# tree cell.
+clock_tree_synthesis -buf_list $tree_cells -root_buf [lindex $tree_cells 0] -no_inverters \
   -max_slew $max_slew -max_skew $max_skew -apply_ndr half
 report_cts -out_file $report_dir/cts_tree.txt
 set ::clock_tree_built 1
+unset_dont_touch [get_nets $small_gate_nets]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -121,13 +143,12 @@ foreach inst [$block getInsts] {
 }
 
 # hang the macros
-# Each clock pin gets a buffer of its own beside it, fed from the net one stage above the nearest leaf buffer,
-# so that the macro clocks run up to one stage ahead of the registers. Every macro input needs 50 ps of hold,
+# Each clock pin gets a buffer of its own beside it, fed from the net macro_clock_lead stages above the nearest
+# leaf buffer, so that the macro clocks run ahead of the registers. Every macro input needs 50 ps of hold,
 # and an early macro clock meets much of it without hold buffers, while the read paths gain the same time.
 # The macro inputs are driven by registers beside the macros and have the setup slack to spare. A buffer per
 # pin keeps the spread between macros small, where one for both pins came about 25 ps late.
 set hang_master [[ord::get_db] findMaster [lindex $tree_cells 2]]
-set macro_clock_lead 1
 set hang_buffers {}
 foreach pin $macro_pins {
   lassign $pin iterm port

@@ -77,9 +77,11 @@ if {$recorded eq "NULL"} {
     verdict [expr {abs([$recorded getValue] - $cell_area) < 0.01 * $cell_area}] \
       [format "recorded starting cell area %.1f um2 matches the cells, %.1f um2" [$recorded getValue] $cell_area]
   }
+  # The outline was frozen at RTL freeze from the starting utilization, so a netlist that needs less area since
+  # starts below it; more than 2 points over it would leave too little room for the tree and repair.
   set utilization [expr {100.0 * ([$recorded getValue] + $macro_area) / $core_area}]
-  verdict [expr {abs($utilization - $start_utilization) <= 2.0}] \
-    [format "starting utilization %.1f%% within %g +- 2" $utilization $start_utilization]
+  verdict [expr {$utilization <= $start_utilization + 2.0}] \
+    [format "starting utilization %.1f%% at the frozen outline, at most %g + 2" $utilization $start_utilization]
 }
 if {$is_placed} {
   puts [format "note: utilization after placement %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

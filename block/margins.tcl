@@ -8,9 +8,10 @@ set grt_hold_margin 0
 # margins of the hold repair on extracted routing, in ps
 # A top that times the block flat, with its own clock tree and extraction, reads the inner hold paths a few
 # picoseconds apart from the block's own analysis, so routed hold keeps 8 ps, the hold uncertainty, in hand. The
-# setup margin keeps the repair from spending setup slack that the port budgets need.
+# setup margin keeps the repair from spending setup slack that the port budgets need, and has it lift every path
+# under 50 ps: the specification keeps 5% of the period, 45 ps, and sign-off extraction reads a few ps apart.
 set eco_hold_margin 8
-set eco_setup_margin 5
+set eco_setup_margin 50
 
 # slew and capacitance margins of every repair before routing, in percent of the Liberty limits
 # Routed wires add a little to the estimate, and scan_en's leaves at the entry clock gates had ended 0.1% over.

@@ -31,6 +31,32 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "build/rfp/tech/fakeregfile_64x64.lib", typical = "build/rfp/tech/fakeregfile_64x64.lib", fast = "build/rfp/tech/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.sv"]
 
+# goals of release 1.1, from the 1.0 layout of run 17: 64.92 mW, 15,661 um2, 109,060 placed cells,
+# setup +57.2 ps at SS in func and hold +7.4 ps at FF
+[[goal]]
+figure = "power_mw"
+max = 61.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 15000.0
+
+[[goal]]
+figure = "placed_cells"
+max = 102000.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.045
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.007
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.007
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -36,7 +36,7 @@ CONSTRAINTS = $(FUNC_SDC) $(SHIFT_SDC)
 # block files that every session of the place-and-route program reads through flow/common.tcl
 BLOCK_SHARED = $(BLOCK_SETTINGS) $(LAYER_RC)
 
-.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad margins-write risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad monitor-sim-bad equiv equiv-bad model ci signoff release correlation-record ir-map views views-sdc-check views-sdc-check-bad clean FORCE
+.PHONY: all tech synth floorplan place cts route finish image image-route picture floorplan-picture power-sources check check-vt check-floorplan check-floorplan-bad check-pin-order check-route check-route-bad layer-rc layer-rc-write layer-rc-bad slack-correlation slack-correlation-bad stage-drift-slacks stage-drift stage-drift-bad margins-write risk-paths risk-paths-bad scan-sim scan-sim-bad xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad monitor-sim-bad equiv equiv-bad model ci signoff release correlation-record ir-map power-breakdown views views-sdc-check views-sdc-check-bad clean FORCE
 all: finish
 
 # Each stage has an input stamp that holds a hash of its scripts, settings, variables and previous checkpoint. The
@@ -434,6 +434,12 @@ ir-map:
 	for rail in VDD VSS; do \
 	  python3 scripts/ir_map.py $(BUILD_ROOT)/signoff/$(DESIGN)/ir/$$rail.voltage.csv $(IR_MAP)_$$rail.png || exit 1; \
 	done
+
+# power and area of the last sign-off run's layout by group of cells and by threshold voltage, from the power
+# check's table of instances
+power-breakdown:
+	python3 scripts/power_breakdown.py $(BUILD_ROOT)/signoff/$(DESIGN)/power/instances.tsv $(TECH)/lef.txt \
+	  | tee $(B)/reports/power_breakdown.txt
 
 clean:
 	rm -rf $(B)

@@ -92,8 +92,24 @@ Variable                              rfp                    Use
                                                              prefetch unit (rfp)*, Floorplan)
 ``aspect_ratio``                      2.0                    height over width, held to within 0.02 by the
                                                              floorplan check
-``start_utilization``                 62.0                   starting utilization in percent, held to within 2
-                                                             by the floorplan check
+``start_utilization``                 62.0                   starting utilization in percent at RTL freeze,
+                                                             from which the outline was derived; the floorplan
+                                                             check allows at most 2 points over it at the
+                                                             frozen outline
+``planned_gate_lead``                 40, 16, 110            the clock lead of a clock gate at placement, ps:
+                                                             40 for a gate over at most 16 registers, else 110
+``gate_drive_limit``                  8                      a clock gate over at most this many registers
+                                                             drives them without a tree of its own
+``macro_clock_lead``                  2                      tree stages above the nearest leaf buffer at which
+                                                             each macro clock pin hangs
+``input_delay_cell``                  ``HB4xp67`` (RVT)      the buffer of an input port whose loads are
+                                                             register data pins alone
+``scan_link_budget``,                 10, 10.0               a scan link off the leaf net meets hold by its
+``scan_safe_reach``                                          clocks if the capturing flop's late clock, less the
+                                                             launching flop's early clock and the common path's
+                                                             pessimism, is at most the budget (ps, fast
+                                                             corner); the walk takes it if it is at most the
+                                                             reach (um) longer than the link to the nearest flop
 ``macro_count``                       18                     macros that the floorplan check expects
 ``late_net_slack``,                   150, 15.0              nets of at least this length (um) on paths within
 ``late_net_length``                                          this setup slack (ps) at the slow corner of
@@ -136,7 +152,8 @@ synth          ``tools/synth.tcl``           ``tech/``, RTL, ``FUNC_SDC``,     `
 floorplan      ``flow/floorplan.tcl``        settings, pin order, macro        ``2_1_floorplan.odb``,
                                              placement                         ``floorplan.txt``
 pdn            ``flow/pdn.tcl``              macro list                        ``2_2_pdn.odb``
-scan_swap      ``flow/scan_swap.tcl``        scan enable                       ``2_3_scan.odb``              ``floorplan``
+scan_swap      ``flow/scan_swap.tcl``        scan enable, which it gives to    ``2_3_scan.odb``              ``floorplan``
+                                             every clock gate
 place_global   ``flow/place_global.tcl``     ``FUNC_SDC``                      ``3_1_gpl.odb``
 scan_stitch    ``flow/scan_stitch.tcl``      clocks, scan ports and chains     ``3_2_stitch.odb``,
                                                                                ``scan_chains.txt``
@@ -161,6 +178,14 @@ gds            ``flow/merge_gds.py``         ``6_final.def``, kit GDS,         `
                                              ``EMPTY_CELLS``
 views          ``flow/views.tcl``            ``6_final.gds``, both modes       ``views/``                    ``views``
 =============  ============================  ================================  ============================  ============
+
+Placement times ideal clocks, with each clock gate's clock pin at its planned lead (``planned_gate_lead``), and
+buffers every input port whose loads are register data pins alone with ``input_delay_cell``, whose delay covers
+most of the hold that the inputs' minimum delay of zero asks for. The tied pins of each macro share one tie cell
+of each kind. The clock-tree stage holds the clock nets of small gates out of the tree builder, walks the scan
+chains again by the clocks of their flops, and hangs the macro clock pins. ``make power-breakdown`` groups the
+last sign-off run's power and area by kind of cell and by threshold voltage into
+``reports/power_breakdown.txt``.
 
 A target runs every stage up to the one in its row. ``make check`` and ``make check-route`` hold the placed and
 the routed design to the settings (outline, utilization, macros, pins, chains), ``make check-pin-order`` holds
@@ -194,14 +219,17 @@ List                       Cells                                            What
 ``dont_use.txt``           fractional drives (``*x1p*``, ``*xp*``),         fractional drives crowd the M1 pins;
                            ``DFFHQx4``, falling-edge flops, flops with      flops without a scan twin and cells the
                            set and reset, latches, the ``HB`` delay         scan swap cannot map never enter;
-                           cells, and every ``ICG`` that the RTL does not   delay cells serve hold repair only;
-                           instantiate                                      clock gates come from the RTL alone
+                           cells, and every ``ICG`` that the RTL does not   delay cells serve hold repair and the
+                           instantiate                                      input port buffers; clock gates are
+                                                                            the RTL's own cell, which synthesis
+                                                                            also puts on register enables
 ``dont_use_synth.txt``     the don't-use list and every scan flop           synthesis leaves scan flops to the scan
                                                                             swap
 ``cts_cells.txt``          ``BUFx4``, ``BUFx8``, ``BUFx12``,                the tree takes these buffers and no
-                           ``BUFx16f`` (LVT)                                inverters; the last is the root buffer,
-                                                                            the third feeds the macro clock pins,
-                                                                            the first forms the root delay
+                           ``BUFx16f`` (LVT)                                inverters; the first is the root of
+                                                                            every clock and gated net and forms
+                                                                            the root delay, the third feeds the
+                                                                            macro clock pins
 ``hold_cells.txt``         ``HB1xp67`` to ``HB4xp67`` and ``BUFx2`` (RVT)   freed only while hold is repaired, in
                                                                             the clock-tree, global-route and
                                                                             routed repairs
@@ -274,7 +302,8 @@ than the estimate in the late bands only.
 Stage margins
 -------------
 
-``make stage-drift`` records the setup slack of every endpoint at the slow corner after placement (ideal clocks),
+``make stage-drift`` records the setup slack of every endpoint at the slow corner after placement (ideal clocks
+with the planned clock gate arrivals of the placement stage),
 after the clock tree and after global route, each on its own estimate, and on extraction of ``5_3_eco.odb``. On
 the 2,000 worst extracted endpoints it gives each stage's loss of slack to extraction. A stage passes when its
 setup margin in ``MARGINS`` is at least its 95th-percentile loss and at least 95% of the endpoints are matched by

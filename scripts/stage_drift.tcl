@@ -7,6 +7,7 @@ set work_dir $level_dir/stage_drift
 file mkdir $work_dir
 set endpoint_count 2000
 set least_matched 95.0
+set counted_share 0.15
 set stages {
   cts          {placement    place_setup_margin "placement estimate, planned clocks"}
   route_global {"clock tree" cts_setup_margin   "placement estimate, propagated clocks"}
@@ -116,36 +117,44 @@ if {[llength $worst] < 2 * $endpoint_count} {
 }
 
 # loss per stage
+# Only endpoints that end within 15% of the period count: an endpoint that ends with more slack never needed a
+# margin, and its loss is mostly slack that the later repairs gave back for area.
+set counted_limit [expr {$counted_share * [get_property [get_clocks $core_clock] period]}]
 proc percentile {sorted share} {
   return [lindex $sorted [expr {max(0, int(ceil($share * [llength $sorted])) - 1)}]]
 }
 set lines {}
 lappend lines "setup slack lost from each stage to extraction of [file tail $input], on its $endpoint_count worst endpoints there,\
 slow corner, func"
-lappend lines "Loss is a stage's slack less the extracted slack, in ps, over the endpoints matched by name. A stage passes"
-lappend lines "when its setup margin is at least its 95th-percentile loss and [format %.0f $least_matched]% of the endpoints\
-or more are matched."
+lappend lines "Loss is a stage's slack less the extracted slack, in ps, over the endpoints matched by name that end with less"
+lappend lines [format "than %.1f ps, %.0f%% of the period. A stage passes when its setup margin is at least its 95th-percentile\
+loss and %.0f%% of the endpoints or more are matched." $counted_limit [expr {100 * $counted_share}] $least_matched]
 lappend lines ""
-set row_format "%-13s %-14s %-38s %8s %7s %7s %7s %7s  %s"
-lappend lines [format $row_format stage database parasitics matched mean p95 worst margin result]
+set row_format "%-13s %-14s %-38s %8s %7s %7s %7s %7s %7s  %s"
+lappend lines [format $row_format stage database parasitics matched counted mean p95 worst margin result]
 set failed {}
 foreach stage_name [dict keys $stages] {
   lassign [dict get $stages $stage_name] label margin_name parasitics
   set losses {}
+  set matched 0
   foreach {name extracted_slack} $worst {
     if {[dict exists $stage_slacks($stage_name) $name]} {
-      lappend losses [expr {[dict get $stage_slacks($stage_name) $name] - $extracted_slack}]
+      incr matched
+      if {$extracted_slack < $counted_limit} {
+        lappend losses [expr {[dict get $stage_slacks($stage_name) $name] - $extracted_slack}]
+      }
     }
   }
-  set matched [llength $losses]
+  set counted [llength $losses]
   set margin [set $margin_name]
-  if {$matched == 0} {
-    lappend lines [format $row_format $label [dict get $stage_inputs $stage_name] $parasitics 0 - - - $margin FAIL]
-    lappend failed "$label has no endpoint in common"
+  if {$counted == 0} {
+    lappend lines [format $row_format $label [dict get $stage_inputs $stage_name] $parasitics $matched 0 - - - $margin \
+      FAIL]
+    lappend failed "$label has no matched endpoint within [format %.1f $counted_limit] ps"
     continue
   }
   set sorted [lsort -real $losses]
-  set mean [expr {[tcl::mathop::+ {*}$losses] / $matched}]
+  set mean [expr {[tcl::mathop::+ {*}$losses] / $counted}]
   set high [percentile $sorted 0.95]
   set result PASS
   if {100.0 * $matched / $endpoint_count < $least_matched} {
@@ -156,7 +165,7 @@ foreach stage_name [dict keys $stages] {
     set result FAIL
     lappend failed [format "%s margin %s ps below %.1f ps" $label $margin $high]
   }
-  lappend lines [format $row_format $label [dict get $stage_inputs $stage_name] $parasitics $matched \
+  lappend lines [format $row_format $label [dict get $stage_inputs $stage_name] $parasitics $matched $counted \
     [format %+.1f $mean] [format %+.1f $high] [format %+.1f [lindex $sorted end]] $margin $result]
 }
 lappend lines ""

@@ -17,3 +17,15 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 16,8c4d66d,32,sign-off (GDS); SIGNOFF PASS,+57.2 (sign-off),0,+7.4 (sign-off),3,0,109060,15661,r16_signoff.rst
 17,55d6fe4,32,release (GDS); SIGNOFF PASS,+57.2 (sign-off),0,+7.4 (sign-off),3,0,109060,15661,r17_release.rst
 18,19c3d97,32,release (GDS); SIGNOFF PASS; layout of run 17,+57.2 (sign-off),0,+7.4 (sign-off),3,0,109060,15661,r18_release.rst
+19,trial,32,routed repair; sign-off power only,+56.4 (extracted),0,+8.1 (extracted),not read,0,106974,15549,r19_trials.rst
+20,trial,32,routed repair,+32.7 (extracted),0,+8.1 (extracted),not read,0,105282,15544,r19_trials.rst
+21,trial,32,routed repair,+27.0 (extracted),0,+8.0 (extracted),not read,0,109973,15744,r19_trials.rst
+22,trial,32,routed repair,+36.0 (extracted),0,+8.0 (extracted),not read,0,104101,15438,r19_trials.rst
+23,trial,32,routed repair,+26.4 (extracted),0,+8.2 (extracted),not read,0,103390,15405,r19_trials.rst
+24,trial,32,routed repair,+48.7 (extracted),0,+8.1 (extracted),not read,0,91131,14899,r19_trials.rst
+25,trial,32,routed repair,+43.1 (extracted),0,+8.2 (extracted),not read,0,90845,14667,r19_trials.rst
+26,trial,32,routed repair,+33.6 (extracted),0,+8.2 (extracted),not read,0,92336,14786,r19_trials.rst
+27,trial,32,routed repair,+53.1 (extracted),0,+8.1 (extracted),not read,0,90118,14592,r19_trials.rst
+28,trial,32,routed repair,+54.0 (extracted),0,+8.1 (extracted),not read,0,89648,14546,r19_trials.rst
+29,trial,32,global route (stopped),+7.6 (tree stage),0,not read,2604,not run,,,r19_trials.rst
+30,86e765a,32,routed repair; sign-off power only,+52.7 (extracted),0,+8.1 (extracted),not read,0,90915,14619,r31_signoff.rst

@@ -6,12 +6,14 @@ set register_port_clock clk_reg
 
 # planned clock arrivals at placement, in ps ahead of the registers at the slow corner
 # Run 18's tree clocked its 93 clock gates, each over a branch of 42 to 448 registers, 90 to 155 ps ahead of the
-# mean register arrival. A gate over a few registers leads them by its own delay alone. The gate lead is given as
-# the lead of a small gate, the most registers of a small gate, and the lead of a large gate.
-set planned_gate_lead {40 16 110}
+# mean register arrival. A gate over at most gate_drive_limit registers leads them by its own delay alone. The
+# gate lead is given as the lead of such a small gate and that of a gate over a branch.
+set planned_gate_lead {40 110}
 
-# a clock gate drives up to this many registers without a tree of its own
+# a clock gate drives up to this many registers without a tree of its own, sized for a clock slew at them of at
+# most the limit in ps at the slow corner, on the placement estimate
 set gate_drive_limit 8
+set gate_slew_limit 45
 
 # the macros' clock pins hang this many tree stages above the nearest leaf buffer of the registers
 set macro_clock_lead 2

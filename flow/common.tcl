@@ -164,9 +164,9 @@ proc free_scan_enable {modes} {
 # Placement times ideal clocks, which the tree will not give: each clock gate heads its own branch and is
 # clocked ahead of its registers by its own delay and that of the branch. Each gate's clock pin gets its planned
 # lead as a latency, and every register pin a latency of zero, so that a gate's lead does not pass on to the
-# registers behind it. A gate with few registers drives them without a branch of its own. The macros, whose
-# clocks also run ahead, are left at zero: a lead of 30 ps took from their read paths at placement what the
-# tree then failed to give them.
+# registers behind it. A gate over at most gate_drive_limit registers drives them without a branch of its own.
+# The macros, whose clocks also run ahead, are left at zero: a lead of 30 ps took from their read paths at
+# placement what the tree then failed to give them.
 proc gate_registers {inst} {
   set count 0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -188,8 +188,8 @@ proc plan_clock_arrivals {} {
     if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
       continue
     }
-    lassign $::planned_gate_lead small_lead small_registers lead
-    set gate_lead [expr {[gate_registers $inst] <= $small_registers ? $small_lead : $lead}]
+    lassign $::planned_gate_lead small_lead lead
+    set gate_lead [expr {[gate_registers $inst] <= $::gate_drive_limit ? $small_lead : $lead}]
     set_clock_latency [expr {-$gate_lead}] [get_pins "[$inst getName]/CLK"]
   }
 }

@@ -77,6 +77,43 @@ report_cts -out_file $report_dir/cts_tree.txt
 set ::clock_tree_built 1
 unset_dont_touch [get_nets $small_gate_nets]
 
+# drive of the gates over a few registers
+# A gate that drives its registers itself is sized for the clock slew at them, up to the largest of the kit's
+# plain gates, whose clock pin loads the tree as the smallest one does. Slew at the slow corner is taken on
+# the placement estimate, which routing raises by a few percent.
+estimate_parasitics -placement
+set gate_sizes {}
+foreach drive {1 3 4 5} {
+  lappend gate_sizes [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
+}
+proc gate_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max])}]
+    }
+  }
+  return $worst
+}
+set gates_sized 0
+set gates_over 0
+foreach name $small_gate_nets {
+  set net [$block findNet $name]
+  set gate [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set size 0
+  while {[gate_net_slew $net] > $gate_slew_limit && $size < [llength $gate_sizes] - 1} {
+    incr size
+    $gate swapMaster [lindex $gate_sizes $size]
+  }
+  if {$size > 0} {
+    incr gates_sized
+  }
+  if {[gate_net_slew $net] > $gate_slew_limit} {
+    incr gates_over
+  }
+}
+puts "gates over a few registers sized up for a clock slew of at most $gate_slew_limit ps: $gates_sized, still over it: $gates_over"
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -257,11 +257,14 @@ slack-correlation-bad: $(STAMPS)/route_eco.ok
 	@grep FAIL $(B)/reports/slack_correlation_bad.txt
 
 # slack drift from placement, clock tree and global route to extracted routing, against the stage margins
+# The routing is taken before the routed repair, which lifts every path under its setup margin and so would hide a
+# loss at the endpoints that the margins are for.
+DRIFT_ROUTED = STAGE=routed INPUT=$(B)/5_2_route.odb
 stage-drift-slacks: $(STAMPS)/route_eco.ok
 	for stage in cts route_global route_detail; do STAGE=$$stage $(PNR) scripts/stage_drift.tcl > $(LOGS)/stage_drift_$$stage.log 2>&1 || exit 1; done
 
 stage-drift: stage-drift-slacks
-	$(ROUTED) $(PNR) scripts/stage_drift.tcl 2>&1 | tee $(LOGS)/stage_drift.log
+	$(DRIFT_ROUTED) $(PNR) scripts/stage_drift.tcl 2>&1 | tee $(LOGS)/stage_drift.log
 
 # the block's setup margins from the stage drift table of this build, each its 95th-percentile loss plus 10%
 margins-write: stage-drift
@@ -270,7 +273,7 @@ margins-write: stage-drift
 # the check must fail on setup margins of zero
 stage-drift-bad: stage-drift-slacks
 	rm -f $(B)/reports/stage_drift_bad.txt
-	! $(ROUTED) MARGINS=tests/cases/setup_margins_zero.tcl CHECK_NAME=stage_drift_bad $(PNR) scripts/stage_drift.tcl > $(LOGS)/stage_drift_bad.log 2>&1
+	! $(DRIFT_ROUTED) MARGINS=tests/cases/setup_margins_zero.tcl CHECK_NAME=stage_drift_bad $(PNR) scripts/stage_drift.tcl > $(LOGS)/stage_drift_bad.log 2>&1
 	@grep FAIL $(B)/reports/stage_drift_bad.txt
 
 # worst setup path of each risk class of the specification on the final layout, with the extracted wires of the

@@ -96,10 +96,13 @@ Variable                              rfp                    Use
                                                              from which the outline was derived; the floorplan
                                                              check allows at most 2 points over it at the
                                                              frozen outline
-``planned_gate_lead``                 40, 16, 110            the clock lead of a clock gate at placement, ps:
-                                                             40 for a gate over at most 16 registers, else 110
-``gate_drive_limit``                  8                      a clock gate over at most this many registers
-                                                             drives them without a tree of its own
+``planned_gate_lead``                 40, 110                the clock lead of a clock gate at placement, ps:
+                                                             40 for a gate over at most ``gate_drive_limit``
+                                                             registers, else 110
+``gate_drive_limit``,                 8, 45                  a clock gate over at most this many registers
+``gate_slew_limit``                                          drives them without a tree of its own, sized up to
+                                                             ``ICGx5`` for a clock slew at them of at most the
+                                                             limit (ps, slow corner, placement estimate)
 ``macro_clock_lead``                  2                      tree stages above the nearest leaf buffer at which
                                                              each macro clock pin hangs
 ``input_delay_cell``                  ``HB4xp67`` (RVT)      the buffer of an input port whose loads are
@@ -304,8 +307,10 @@ Stage margins
 
 ``make stage-drift`` records the setup slack of every endpoint at the slow corner after placement (ideal clocks
 with the planned clock gate arrivals of the placement stage),
-after the clock tree and after global route, each on its own estimate, and on extraction of ``5_3_eco.odb``. On
-the 2,000 worst extracted endpoints it gives each stage's loss of slack to extraction. A stage passes when its
+after the clock tree and after global route, each on its own estimate, and on extraction of ``5_2_route.odb``,
+the routing before the routed repair, whose lift of every path under 50 ps would hide a loss. On
+the 2,000 worst extracted endpoints, of those that end within 15% of the period, it gives each stage's loss of
+slack to extraction. A stage passes when its
 setup margin in ``MARGINS`` is at least its 95th-percentile loss and at least 95% of the endpoints are matched by
 name. The table goes to ``reports/stage_drift.txt`` and the slacks to ``stage_drift/``. The margins of rfp are
 derived in the specification (*Register-file prefetch unit (rfp)*, Wire estimates and stage margins).

@@ -11,7 +11,8 @@ set register_port_clock clk_reg
 set planned_gate_lead {40 110}
 
 # a clock gate drives up to this many registers without a tree of its own, sized for a clock slew at them of at
-# most the limit in ps at the slow corner, on the placement estimate
+# most the limit in ps at the slow corner, on the placement estimate; one that the largest size leaves over it gets
+# a tree buffer amid its registers
 set gate_drive_limit 8
 set gate_slew_limit 45
 

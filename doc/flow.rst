@@ -102,7 +102,8 @@ Variable                              rfp                    Use
 ``gate_drive_limit``,                 8, 45                  a clock gate over at most this many registers
 ``gate_slew_limit``                                          drives them without a tree of its own, sized up to
                                                              ``ICGx5`` for a clock slew at them of at most the
-                                                             limit (ps, slow corner, placement estimate)
+                                                             limit (ps, slow corner, placement estimate), or
+                                                             else given one tree buffer amid them
 ``macro_clock_lead``                  2                      tree stages above the nearest leaf buffer at which
                                                              each macro clock pin hangs
 ``input_delay_cell``                  ``HB4xp67`` (RVT)      the buffer of an input port whose loads are

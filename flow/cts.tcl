@@ -77,6 +77,21 @@ report_cts -out_file $report_dir/cts_tree.txt
 set ::clock_tree_built 1
 unset_dont_touch [get_nets $small_gate_nets]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # drive of the gates over a few registers
 # A gate that drives its registers itself is sized for the clock slew at them, up to the largest of the kit's
 # plain gates, whose clock pin loads the tree as the smallest one does. Slew at the slow corner is taken on
@@ -108,26 +123,29 @@ foreach name $small_gate_nets {
   if {$size > 0} {
     incr gates_sized
   }
+
+  # a gate that the largest size leaves over the limit gets one tree buffer amid its registers after all
   if {[gate_net_slew $net] > $gate_slew_limit} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [center [[$iterm getInst] getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    $gate swapMaster [lindex $gate_sizes 0]
+    insert_buffer -buffer_cell [lindex $tree_cells 1] -net [$net getName] \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clk_gate_buffer -net_name clk_gate_buffer
     incr gates_over
   }
 }
-puts "gates over a few registers sized up for a clock slew of at most $gate_slew_limit ps: $gates_sized, still over it: $gates_over"
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+puts "gates over a few registers sized up for a clock slew of at most $gate_slew_limit ps: $gates_sized, given a\
+  tree buffer: $gates_over"
 
 # the clock port above a tree buffer, through buffers alone; empty behind a clock gate
 proc ungated_port {inst} {

@@ -29,3 +29,5 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 28,trial,32,routed repair,+54.0 (extracted),0,+8.1 (extracted),not read,0,89648,14546,r19_trials.rst
 29,trial,32,global route (stopped),+7.6 (tree stage),0,not read,2604,not run,,,r19_trials.rst
 30,86e765a,32,routed repair; sign-off power only,+52.7 (extracted),0,+8.1 (extracted),not read,0,90915,14619,r31_signoff.rst
+31,6864a75,32,sign-off (GDS); SIGNOFF FAIL (clocks; hold goal),+70.6 (sign-off),0,+6.6 (sign-off),not read,0,89824,14589,r31_signoff.rst
+32,e882ed1,32,trial: sign-off clocks and power only; both pass,+64.2 (extracted),0,+8.1 (extracted),not read,0,90210,14640,r31_signoff.rst

@@ -6,14 +6,17 @@ The design review of the plan worked concrete cases through the implementation
 plan, with the requirements as its only reference, and each finding below was
 fixed in the plan without easing a requirement. R14 to R16 come from a second
 review of the corrected plan, and R17 was found in the RTL by the testbench's
-random run with seed 2. Every fix is built in the RTL or stated in the
+random run with seed 2. R18 to R21 come from the clocking and the flow of
+release 1.1, whose synthesis puts clock gates on register enables; R19 to R21
+from a review of the 1.1 changes by a reviewer who had no part in them. Every fix is built in the RTL or stated in the
 interface rules. The last column says which test or run covers each case
 and its result. The testbench runs named there are the twelve runs of the
 sign-off command's bench check, which passed in run 13, the whole sign-off
 run of commit df4b428 from an empty build, in run 14, the release run of
 commit b8356aa, in run 16, the whole sign-off run of commit 8c4d66d, in
 run 17, the release run of commit 55d6fe4, in run 18, the release run of
-commit 19c3d97, and in CI. The protocol models
+commit 19c3d97, in run 34, the whole sign-off run of commit 8ba4107, and in
+CI. The protocol models
 ran with ``make model`` at commit d78ffff: the message model reached 82,664
 states and the pipeline model 72,706, with no error.
 
@@ -230,3 +233,48 @@ states and the pipeline model 72,706, with no error.
      - Random run with seed 2: wrong data before the fix, passes after it.
        Directed case in the collisions run on every load pipe, and the
        pipeline model with the translation change: pass.
+   * - R18
+     - serious
+     - Synthesis puts a clock gate of the kit on every register enable, 1,306
+       gates for 8,071 registers, and ties their test enable low. In
+       ``shift`` every register behind them then holds its value, and the
+       scan chains break at every LQ-record row and entry field.
+     - The scan step of the flow gives every clock gate that does not take
+       ``scan_en`` the scan enable, and removes the tie cells left without
+       loads. The equivalence proof holds ``scan_en`` at 0, so it still
+       covers the gates' enables.
+     - Scan shift simulation through all 16 chains on the final netlist, and
+       the equivalence proof of the final netlist: pass in run 25 and in
+       run 34, the sign-off run of the 1.1 layout.
+   * - R19
+     - serious
+     - A gate over at most eight registers is held out of the tree and
+       drives them itself. ``clockgate$_18`` drives seven flops over 80 um of
+       wire, about 140 ps of slew at TT, where sign-off allows 60 ps at
+       the register pins, and nothing repaired these nets. The clock report of
+       run 30 read 241.8 ps at SS.
+     - The clock-tree stage sizes each such gate, up to ``ICGx5``, whose clock
+       pin loads the tree as the smallest gate does, until the slew at its
+       registers is at most 45 ps at SS on the placement estimate.
+     - Sign-off clock check of run 34 (runs 31 and 34 records).
+   * - R20
+     - serious
+     - The stage-drift check measured the loss against the routing after the
+       routed repair, which lifts every path under 50 ps. A path that placement
+       left at its 130 ps margin and that lost 177 ps would be lifted to 50 ps
+       and counted as a loss of 80 ps, which passes.
+     - The check measures against the extracted routing before the routed
+       repair (``5_2_route.odb``).
+     - Stage drift of run 34.
+   * - R21
+     - minor
+     - The planned lead of a design gate with gates of synthesis behind it is
+       110 ps, where run 30's tree clocked ``u_dispatch.g_group[6]``'s gate
+       about 210 ps ahead of the mean register arrival, and placement took
+       the small lead for gates over up to 16 registers while the tree holds
+       out gates over up to eight.
+     - The small lead now applies to exactly the gates that the tree holds
+       out. The nested lead is not modelled: the enables of those gates lose
+       85 to 113 ps from placement to extraction, within the 130 ps margin,
+       and the stage drift counts them.
+     - Stage drift of run 34.

@@ -12,6 +12,27 @@ when is in the interface document (*rfp interface*), and the floorplan and timin
 The measured figures that these notes rely on are collected in `Run figures`_, which names the run that made each
 of them.
 
+Release 1.1
+===========
+
+Release 1.1 is to replace release 1.0 (commit 55d6fe4) with a layout that takes less power and area at the same
+outline, pins, pin order, macro placement, port budgets, clocks and function. Its layout is signed off by run 34;
+its release run, which writes the views of the hand-off, has not been made yet, and release 1.0 stays the one to
+integrate until it is. What changes for the integrator:
+
+- Views: every hand-off view is written again from the 1.1 layout. The abstract keeps the 1.0 outline, pins and
+  supply pins; the Liberty models carry the 1.1 arcs and clock insertion, and the SPEF, netlist and GDS are new.
+- Clock insertion: the mean clock arrival at the block's registers, which the top must allow for, moves from
+  323.2 to 360.1 ps at SS and from 195.5 to 208.2 ps at FF (`Run figures`_), because most registers of
+  the LQ record and the entries are now clocked through one more clock gate and the tree is rebalanced.
+- Power: 61.41 mW on the workload at the typical corner, against 64.92 mW, of which the register files take
+  the same 31.2 mW. The static drop is stated again in `Run figures`_.
+- Scan: the chains keep their ports, count and lengths; their order inside the block is new.
+
+The netlist holds about 1,300 clock gates that synthesis put on register enables; they take ``scan_en`` as test
+enable like the design's own, and the equivalence proof covers them. The port budgets, the interface and the
+constraints are unchanged.
+
 Views
 =====
 
@@ -151,9 +172,10 @@ A budget is the delay outside the block, given as an input or output delay again
 from the mean clock arrival at the block's port registers, not from the clock pin (see `Clock insertion`_). The
 minimum delays are 0. The constraints put a ``BUFx4_ASAP7_75t_L`` driver and a 2 fF load on each port, with setup
 and hold uncertainty of 25 ps and 8 ps, an on-chip variation derate of 0.95 and 1.05, and 0.90 and 1.10 on the
-register files. Inside the block, the repair on the extracted routing keeps 8 ps of hold slack at FF beyond
-these constraints, for a top that times the block flat with its own clock tree and extraction and reads the inner
-hold paths a few picoseconds apart from the block's own analysis; the sign-off gives +7.4 ps (`Run figures`_).
+register files. Inside the block, the repair on the extracted routing keeps 17 ps of hold slack at FF beyond
+these constraints in the 1.1 layout (8 ps in release 1.0), for a top that times the block flat with its own clock
+tree and extraction and reads the inner hold paths a few picoseconds apart from the block's own analysis; the
+sign-off gives the figures in `Run figures`_.
 
 ==============================================  =======  ===========  ==============  =========
 Ports                                           Dir      Clock        Outside (ps)    Mode
@@ -331,65 +353,60 @@ The following figures are not in any report of the block:
 Run figures
 ===========
 
-The figures below come from run 17, the release of 1.0, which rebuilt the block with ``make release`` from an
-empty build folder at commit 55d6fe4 and gave SIGNOFF PASS in both modes at both corners with the release bars
-(the record of run 17). Every figure equals that of run 16, the whole sign-off run of commit 8c4d66d. Against
-run 14, the first release at commit b8356aa, the routed repair keeps 8 ps of hold margin instead of 3 ps, which
-adds 29 delay cells and raises hold at FF from +4.4 to +7.4 ps. A later sign-off run replaces this table, and
+The figures below come from run 34, the whole sign-off run of the 1.1 layout, ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit 8ba4107 in an empty build folder (the record of run 34), and
+those of release 1.0 from run 17, its release (the record of run 17). A later sign-off run replaces this table, and
 the sections above refer to it rather than repeat its figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 44 20
+   :widths: 34 22 30 14
 
    * - Figure
-     - Run 17
+     - Run 17 (1.0)
+     - Run 34 (1.1)
      - Source
    * - setup slack, ``func`` at SS
-     - +57.2 ps, total negative slack 0
+     - +57.2 ps
+     - +76.1 ps, total negative slack 0
      - sign-off
    * - setup slack, ``shift`` at SS
      - +501.2 ps
+     - +392.4 ps
      - sign-off
-   * - hold slack, both modes at FF
-     - +7.4 ps
+   * - hold slack at FF, ``func`` / ``shift``
+     - +7.4 / +7.4 ps
+     - +12.6 ps / +10.1 ps
      - sign-off
-   * - mean clock arrival at the registers, final layout, SS / TT / FF
-     - ``clk`` 323.2 / 241.6 / 195.5 ps, ``clk_reg`` 331.1 / 244.8 / 193.7 ps
+   * - mean clock arrival at the registers, final layout, SS / FF
+     - ``clk`` 323.2 / 195.5 ps
+     - ``clk`` 360.1 / 208.2 ps
      - sign-off
    * - port registers against that mean, SS
      - within 18.3 ps
+     - within 32.8 ps
      - sign-off
-   * - mean clock arrival at the registers after the clock tree, SS / FF
-     - ``clk`` 345.4 / 211.3 ps, ``clk_reg`` 338.8 / 198.0 ps
-     - clock report, ``make cts``
-   * - ``clk_reg`` root delay
-     - 10 x ``BUFx4_ASAP7_75t_L``
-     - clock report, ``make cts``
-   * - scan flops
-     - 17,380
-     - scan chain report, ``make cts``
-   * - chain lengths
-     - chains 0 to 3: 1,087 flops each, chains 4 to 15: 1,086 flops each
-     - scan chain report, ``make cts``
-   * - chain with the ``clk_reg`` flops
-     - chain 11: 1,006 ``clk`` flops, the latch ``scan_lockup_11``, then 80 ``clk_reg`` flops
-     - scan chain report, ``make cts``
+   * - clock-pin slew at the registers, TT
+     - 43.9 ps
+     - 42.1 ps
+     - sign-off
    * - power at TT on the workload run, ``func``
-     - 64.92 mW, of which the register files 31.24 mW (estimate)
+     - 64.92 mW (estimate)
+     - 61.41 mW, of which the register files 31.24 mW (estimate)
      - sign-off
-   * - static drop, VDD
-     - 0.76% (5.33 mV), worst at (1.35, 95.31) um (estimate)
+   * - static drop, VDD / VSS
+     - 0.76% / 1.62% (estimate)
+     - 0.87% / 1.53% (estimate)
      - sign-off
-   * - static drop, VSS
-     - 1.62% (11.4 mV), worst at (111.51, 247.86) um at the north end of the predictor macro columns (estimate)
+   * - placed cells, cell area
+     - 109,060, 15,661 um2
+     - 93,180, 14,805 um2
      - sign-off
-   * - feed points of the drop analysis
-     - 50 VDD under 15 pads, 28 VSS under 8 pads
-     - ``make power-sources``
-   * - extracted signal nets, wire capacitance
-     - 172.3 pF at SS, TT and FF
-     - sign-off
+   * - scan flops and chains
+     - 17,380 in 16 chains of 1,086 to 1,087
+     - 17,380 in 16 chains of 1,086 to 1,087
+     - scan chain report, ``make cts``
    * - DRC and LVS
-     - pass, the DRC deck on 68 of the die's 338 windows
+     - pass
+     - pass
      - sign-off

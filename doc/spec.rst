@@ -765,13 +765,26 @@ Macro                   Count  Size (um)    Area (um\ :sup:`2`)
 ``fakeregfile_64x64``   6      8.36 x 28.0  1,404.5
 ======================  =====  ===========  ===================
 
-At ``ENTRIES`` = 32 the block synthesizes to 90,523 cells and places as
-109,060 cells (15,661 um\ :sup:`2`) in run 16 (109,031 in run 13, with a
-smaller hold margin on the routed layout). The growth from synthesis is
-the clock trees, the port and repair buffers, the scan-out gates and the
-3,297 hold buffers that the hold-buffer section breaks down. The count stays above
-the estimate of 80,000 placed cells, because 32 is the smallest size that
-keeps the workload's predictions (*Addresses and numbering*).
+At ``ENTRIES`` = 32 the 1.1 design synthesizes to 77,880 cells and places as
+93,180 cells (14,805 um\ :sup:`2`) in run 34. Release 1.0 synthesized to
+90,523 cells and placed 109,060 (15,661 um\ :sup:`2`, run 16). The 1.1 design
+reached its size by these changes, each judged on a trial layout (runs 19 to
+29 record):
+
+* synthesis puts a clock gate on every register enable in place of its
+  multiplexer, 12,643 cells fewer in the netlist,
+* the placer keeps none of the buffers of its own repair passes, where 1.0
+  kept 10,110,
+* the tied pins of each macro share one tie cell of each kind, where 1.0 had
+  1,188 tie cells,
+* placement repairs to a margin of 130 ps, where 1.0 repaired to 215 ps,
+* the gates over a few registers drive them without a tree buffer of their own.
+
+The growth from synthesis is the clock trees, the port and repair buffers, the
+scan-out gates and the hold buffers that the hold-buffer section breaks down.
+The count stays above the estimate of 80,000 placed cells, because 32 is the
+smallest size that keeps the workload's predictions (*Addresses and
+numbering*).
 
 The outline was derived from the synthesized netlist and frozen at RTL
 freeze. The core area is the standard-cell area, with every flop counted at
@@ -795,7 +808,8 @@ The block settings of the flow state these figures rather than deriving them aga
 so that a later synthesis or ECO cannot move the die. The specification's
 limit on the die area is 31,452 um\ :sup:`2`. The floorplan check holds the
 placed design to the outline and reports the starting utilization that it
-gives, which must stay within 62 +- 2%.
+gives, which must not exceed 64%. A netlist that needs less area than the one
+at RTL freeze starts below 62% at the frozen outline.
 
 Regions
 -------
@@ -880,6 +894,31 @@ edge of both clock pins, about 6 mW an instance at 909 ps, so the flow and
 sign-off read a copy made at build time with the internal power removed, the
 leakage set to zero and the timing unchanged.
 
+The block's power is the sign-off figure at the typical corner on the
+testbench's workload. The 1.1 layout takes 61.41 mW, of which the register
+files take 31.2 mW, against 64.92 mW in release 1.0. ``make power-breakdown``
+groups the standard cells' share by kind of cell (run 16's layout in the run
+18 record, run 34's in the run 34 record):
+
+===================  ================  ================  =============================================
+Group                1.0, run 18 (mW)  1.1, run 34 (mW)  Change
+===================  ================  ================  =============================================
+registers            14.82             11.40             most register enables are clock gates
+clock gates          0.09              0.82              1,306 gates from synthesis
+clock tree buffers   7.20              7.03
+repair buffers       5.01              1.90              none kept from the placer's passes
+hold buffers         0.15              0.21              5,423 cells, against 3,297
+port buffers         0.51              0.22              delay cells at the inputs
+other logic          5.89              8.59              drives the loads of the buffers that are gone
+all standard cells   33.68             30.16
+===================  ================  ================  =============================================
+
+The switching power of a net counts at its driver, so the repair buffers and
+the other logic are best read together: 10.90 mW in 1.0, 10.49 mW in 1.1.
+
+Leakage is under 0.2 mW at the typical corner in both releases, so the choice
+of threshold voltage hardly moves this figure.
+
 Clocking and timing
 ===================
 
@@ -898,12 +937,19 @@ uncertainty are 25 ps and 8 ps in every mode. The timing corner for setup is
 SS, 0.63 V, 100 C.
 
 The macro clock pins join the register tree rather than a tree of their own.
-Each pin hangs on its own buffer, fed from the net one stage above the
-nearest leaf buffer, so that the macros are clocked up to one stage ahead of
-the registers. Every macro input needs 50 ps of hold, which the early clock
-partly meets without hold buffers, and the read paths gain the same time. The
-tree holds the skew at the port registers near the mean arrival, because
-the port budgets count from there. ``clk_reg`` has its own small tree.
+Each pin hangs on its own buffer, fed from the net two stages above the
+nearest leaf buffer, so that the macros are clocked ahead of the registers.
+Every macro input needs 50 ps of hold, which the early clock partly meets
+without hold buffers, and the read paths gain the same time. The tree holds
+the skew at the port registers near the mean arrival, because the port
+budgets count from there. Each clock gate that synthesis puts on a register
+enable drives its registers itself where they are eight or fewer, without a
+tree of its own, and the tree is balanced with the gate's delay. Such a gate is
+sized up to ``ICGx5``, whose clock pin loads the tree as the smallest one does,
+until the slew at its registers is at most 45 ps at the slow corner on the
+placement estimate. Every other
+gated net, and each clock, has the smallest tree cell as its root.
+``clk_reg`` has its own small tree.
 
 Clock gates
 -----------
@@ -943,6 +989,16 @@ in no others. A dispatch writes its row in D1 if ``rst`` was low in its D0
 cycle, and again in D4 if ``rst`` was low in its D0 to D3 cycles. An AGU
 address clears its row in A1 if ``rst`` was low in its A0 cycle, whether or
 not the record is in flight.
+
+Synthesis adds a gate of the same cell for every register enable that it
+finds, also behind these gates, in place of the enable's multiplexer, and the
+flow gives each one ``scan_en`` as its test enable. Most of them stop the
+fields of one LQ-record row or of one entry, five to eight registers, in the
+cycles in which that row or entry is not written, where the group's gate is
+open for every row of the group. In the 1.1 netlist 1,306 such gates
+stop 8,071 registers (synthesis report of run 34). They are no part of the RTL
+and of the clock-gate monitor, and the equivalence proof of the final netlist
+covers their enables.
 
 Port budgets
 ------------
@@ -1009,69 +1065,86 @@ twice the spacing on M2 to M7, and routes again. The estimate then carries the
 spacing, and run 13 has 99.7% of the endpoints within 25 ps (run 13 record).
 
 Each stage before extraction repairs setup to a margin that covers the
-95th-percentile loss of slack from that stage to extracted routing, over the
-2,000 worst endpoints after routing. Each margin is that loss plus 10%,
-rounded up to 5 ps, and the clock-tree margin is at least 50 ps. The flow
-reads the margins measured on run 10:
+95th-percentile loss of slack from that stage to extracted routing. The routing
+is taken before the routed repair, which lifts every path under 50 ps and so
+would hide a loss. The loss is counted over the 2,000 worst endpoints after
+routing that end within 15% of the period (136.3 ps): an endpoint that ends with
+more slack never needed a margin, and its loss is mostly slack that the later
+repairs, which size all cells together for slack and area, gave back. Each
+margin is that loss plus 10%, rounded up to 5 ps, and the clock-tree margin is
+at least 50 ps.
 
-==============  ====================  =================  ===========  =================  =================
-Stage           Timed with            Loss, run 10 (ps)  Margin (ps)  Loss, run 11 (ps)  Loss, run 13 (ps)
-==============  ====================  =================  ===========  =================  =================
-placement       ideal clocks          195.2              215          196.6              193.7
-clock tree      propagated clocks     26.4               50           10.0               9.1
-global route    propagated clocks     25.6               30           13.2               13.6
-==============  ====================  =================  ===========  =================  =================
+Placement times ideal clocks, with each clock gate's clock pin at its planned
+lead over its registers: 110 ps for a gate over a branch of the tree and 40 ps
+for one over at most eight registers, which it drives itself. Run 18's tree
+clocked its 93 gates 90 to 155 ps ahead of the mean register arrival. Each
+input port that feeds registers alone is buffered by a delay cell, so the hold
+delay that the inputs' minimum delay of zero needs is in the placement from
+the start. Release 1.0 had neither, and placement lost 193.7 ps at the 95th
+percentile, mostly at the gates' enables and at the dispatch input registers,
+whose hold buffers came after placement.
 
-Placement loses most, because the tree that follows puts hold buffers in front
-of the input port registers and clocks the macros and the clock gates ahead
-of their registers. The floor of the clock-tree margin is the 50 ps set over
-the 46 ps that run 6 measured before the estimates took the extraction rules.
-Repair on the extracted routing keeps a setup margin of 5 ps and a hold
-margin of 8 ps, the hold uncertainty. A top that times the block flat, with
+==============  ===================  ============  ===========  ============
+Stage           Timed with           Loss, 1.0     Margin, 1.1  Loss, run 34
+                                     (run 16, ps)  (ps)         (ps)
+==============  ===================  ============  ===========  ============
+placement       planned gate clocks  193.7         130          91.2
+clock tree      propagated clocks    9.1           50           0.9
+global route    propagated clocks    13.6          30           7.0
+==============  ===================  ============  ===========  ============
+
+Release 1.0's losses count all 2,000 endpoints, with ideal clocks at placement.
+The 1.1 margins come from run 28, a trial of the gated design, whose placement
+lost 114.6 ps over all 2,000 endpoints. Counted over all 2,000, the loss grows
+with the placement margin itself, because the tree and global-route repairs
+give back for area whatever slack a path has over their own margins: run 30,
+at a placement margin of 130 ps, lost 147.1 ps over all 2,000, while its 120
+endpoints that ended under 70 ps lost 80.4 ps (runs 19 to 29 record and the
+run 31 record, which also holds run 30). The floor of the clock-tree margin is the 50 ps set over the
+46 ps that run 6 measured before the estimates took the extraction rules.
+
+Repair on the extracted routing keeps a hold margin of 8 ps, the hold
+uncertainty, and lifts every path under 50 ps of setup slack, 5 ps over the
+5% of the period that the release keeps. A top that times the block flat, with
 its own clock tree and extraction, reads the inner hold paths a few
 picoseconds apart from the block's own analysis, and with a margin of 3 ps
-the release of run 14 had only 4.4 ps of hold slack at FF. On the routed
-layout of run 14, the larger margin changes 43 cells, leaves setup unchanged
-and gives 7.4 ps at FF at sign-off (run 15 record), as the whole sign-off
-of run 16 and the release of run 17 did from empty builds.
+the release of run 14 had only 4.4 ps of hold slack at FF (run 15 record).
 
 Hold buffers
 ------------
 
 Hold repair runs at the fast corner in both modes, with the scan enable
 free, after the clock tree, after global route and on the extracted routing.
-The final layout of run 13 holds 3,268 hold buffers, against 8,308 in run 9
-and 4,174 in run 12:
+A buffer counts for the first pin that it reaches. The counts are those of
+the tree stage; the routed repair adds the rest:
 
-======================  ======  ======  ======  ===============================================
-Pin served              Run 9   Run 12  Run 13  Cause
-======================  ======  ======  ======  ===============================================
-scan input (``shift``)  6,266   2,028   1,357   skew between the leaf nets of successive flops
-input port register     920     1,193   973     minimum input delay of 0 at the mean arrival
-macro input             944     649     649     50 ps of hold on every macro input
-register data           57      67      55      skew between gated and free branches
-other                   121     237     234     buffers that also feed logic
-======================  ======  ======  ======  ===============================================
+======================  ======  ======  ==============  ===============================================
+Pin served              Run 9   Run 16  Run 34 (1.1)    Cause
+======================  ======  ======  ==============  ===============================================
+scan input (``shift``)  6,266   1,357   1,173           skew between the leaf nets of successive flops
+input port register     920     963     580             minimum input delay of 0 at the mean arrival
+macro input             944     649     553             50 ps of hold on every macro input
+register data           57      55      80              skew between gated and free branches
+other                   121     234     108             buffers that also feed logic
+all                     8,308   3,258   2,494
+======================  ======  ======  ==============  ===============================================
 
-A buffer counts for the first pin that it reaches. The scan paths were the
-largest class because the chains were stitched before the tree, so
-successive flops of a chain mostly hung on different leaf nets, and at the
-fast corner the clock-to-output of a scan flop does not cover the skew
-between two leaves. The chains are now walked again after the tree (*Scan*),
-which leaves 2,862 of the 17,363 paths between successive flops crossing
-between leaf nets in run 12, against 9,164 before the walk.
-The macro clocks now run up to one stage ahead of the registers
-(*Clocks*), which meets much of the macros' 50 ps hold. The input port
-registers need their buffers because the specification's input budgets give
-a minimum delay of 0 at the mean clock arrival, so the hold time, the 8 ps
-uncertainty and the lateness of a port register behind the mean must all be
-covered inside the block. Their count rose from run 9 to run 12, and the
-cause was not read. The tree stage inserts 3,258 of the buffers. In run 12
-the routed repair added 922 more, and in run 13, with the late nets spaced
-at the global route, hold met its margin after the detailed route and the
-repair added 10. In run 16, with the repair's hold margin at 8 ps, it added
-29 delay cells and turned 12 buffers into delay cells, and the final layout
-holds 3,297 cells placed by the hold repair.
+Run 9 stitched the chains before the tree, so successive flops of a chain
+mostly hung on different leaf nets, and at the fast corner the clock-to-output
+of a scan flop does not cover the skew between two leaves. The chains are now
+walked again after the tree (*Scan*). The macro clocks run ahead of the
+registers (*Clocks*), which meets much of the macros' 50 ps hold. The input
+port registers take the specification's minimum input delay of 0 at the mean
+clock arrival, so the hold time, the 8 ps uncertainty, the on-chip variation
+of the tree and the lateness of a port register behind the mean must all be
+covered inside the block. In 1.1 the port buffer of each input that
+feeds registers alone is a delay cell (``HB4xp67``), which covers most of it.
+The gates that synthesis adds clock most registers of the LQ record and the
+entries through one more cell, which moves hold between classes: the macro
+inputs' registers are among them. The final layout of run 34 holds
+5,423 cells placed by the hold repair, against 3,297 in release 1.0. Most of the rise comes from the routed repair's hold
+margin of 17 ps, which run 33 called for at the register port's inputs in ``shift``
+(run 33 record).
 
 Crossings
 ---------
@@ -1088,9 +1161,16 @@ Scan
 Every flop is a scan flop, in 16 chains balanced to within one flop. The
 chains are stitched by placement after global placement, and each chain is
 walked again once the clock tree is built, so that a flop is followed by a
-near flop on its own leaf clock net wherever there is one. A scan path between
-two leaves of the tree needs a hold buffer at the fast corner, and one within
-a leaf does not. The ``clk_reg`` flops join one
+near flop on its own leaf clock net wherever there is one. A scan path within
+a leaf needs no hold buffer at the fast corner. Where the walk must leave the
+leaf, it goes on to a flop whose late clock, less the launching flop's early
+clock and the pessimism that their common tree path takes back, stays within
+10 ps, the clock-to-output of about 33 ps less the 8 ps uncertainty, the scan
+input's hold of about 7 ps and the routed repair's 8 ps margin, if that flop is
+at most 10 um farther than the nearest. Such a link needs no hold buffer
+either. The scan wire loads the outputs that also drive the logic, so longer
+links are not taken. Every clock gate takes ``scan_en`` as its test enable,
+those that synthesis adds as well, so that shift clocks every register. The ``clk_reg`` flops join one
 chain behind a lock-up latch, the only place where a chain crosses domains. No
 chain ends on the first stage of a synchronizer. ``scan_out`` is held low
 outside ``shift``.

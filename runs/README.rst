@@ -18,7 +18,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
    :header-rows: 1
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
-``--record`` (run 16, which renewed the record of run 13 after the hold margin changed), against which a release
+``--record`` (run 34 for the 1.1 layout; run 16 had renewed the record of run 13 for release 1.0), against which a release
 run of the same layout compares its figures. The release of run 14 found those of run 13 again, and the release
 of run 17 those of run 16. ``r17_floorplan.png``, ``r14_floorplan.png``, ``r13_floorplan.png`` and
 ``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 17, 14, 13 and 12, and
@@ -27,6 +27,16 @@ half size. ``r17_correlation.rst``, ``r14_correlation.rst``, ``r13_correlation.r
 are written by ``make correlation-record RUN=17`` (and ``RUN=14``, ``RUN=13``, ``RUN=12``) from those runs' own
 checks. The drop maps ``r17_ir_*.png``, ``r14_ir_*.png``, ``r13_ir_*.png``, ``r12_ir_*.png`` and
 ``r09_ir_*.png`` are drawn by ``make ir-map`` from the node voltages of runs 17, 14, 13, 12 and 9.
+Runs 19 to 29 are trials of release 1.1 on copies of the build (``r19_trials.rst``), and
+``r18_breakdown.rst`` breaks the layout of release 1.0 down by group of cells from run 18's power check, as ``make
+power-breakdown`` does. Run 30 is the first build of the 1.1 flow at eight threads, run 31 its whole sign-off run,
+which failed on the clock slew behind the gates of synthesis, and run 32 a trial of the fix, which ran the clock and
+power checks alone (all three in ``r31_signoff.rst``). Run 33 is the whole sign-off run of the fixed layout, which
+missed the hold goal in ``shift`` at FF (``r33_signoff.rst``), and run 34 the whole sign-off run with the larger
+hold margin, whose ``--record`` renewed ``signoff.csv`` (``r34_signoff.rst``). The release run of 1.1 is still to
+be made. ``r33_floorplan.png``, ``r33_route.png``, ``r34_floorplan.png`` and ``r34_route.png`` are drawn from the
+final DEF of runs 33 and 34, ``r34_ir_*.png`` by ``make ir-map`` from run 34, and ``r34_correlation.rst`` by ``make
+correlation-record RUN=34`` from run 34's own checks.
 Run 18 is ``make release`` on commit 19c3d97, which has that monitor; its layout and figures are those of run 17, so
 it drew no pictures or tables of its own. ``lq_record_monitor.rst`` records the monitor that the own clock-gate check binds into the LQ record for surviving
 mutant 20, and the simulations that show it catches the mutant's change; it changes no layout. ``r15_hold_margin.rst`` records a trial of the routed repair's hold margin on a copy of run 14's build, which ran

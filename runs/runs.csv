@@ -32,3 +32,4 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 31,6864a75,32,sign-off (GDS); SIGNOFF FAIL (clocks; hold goal),+70.6 (sign-off),0,+6.6 (sign-off),not read,0,89824,14589,r31_signoff.rst
 32,e882ed1,32,trial: sign-off clocks and power only; both pass,+64.2 (extracted),0,+8.1 (extracted),not read,0,90210,14640,r31_signoff.rst
 33,f23ec34,32,sign-off (GDS); SIGNOFF FAIL (goal: hold in shift at FF),+76.0 (sign-off),0,+3.2 (sign-off; +8.7 in func),not read,0,90432,14645,r33_signoff.rst
+34,8ba4107,32,sign-off (GDS); SIGNOFF PASS with the 1.1 goals,+76.1 (sign-off),0,+10.1 (sign-off; shift),not read,0,93180,14805,r34_signoff.rst

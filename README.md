@@ -6,9 +6,9 @@ prediction. One unit serves each performance core of a phone SoC. It is one flat
 18 register-file macros (twelve for the stride and context predictors, six for the buffer) and `ENTRIES` = 32
 buffer entries, and it is closed with the project's own Tcl flow driven by make.
 
-<img src="runs/r17_floorplan.png" width="160" alt="floorplan of rfp in run 17, the release: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
+<img src="runs/r34_floorplan.png" width="160" alt="floorplan of rfp, the 1.1 layout of run 34: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
 
-The picture is the final layout of run 17, the release: standard-cell density in grey, the six buffer macros (red) in two columns
+The picture is the final layout of run 34, the sign-off of the 1.1 layout: standard-cell density in grey, the six buffer macros (red) in two columns
 in the west half, the eight stride (blue) and four context (orange) predictor macros in the east half, and the
 pins of the west and north edges coloured by interface.
 
@@ -17,84 +17,96 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules
 the flow and what a block supplies to it in [doc/flow.rst](doc/flow.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-All figures below come from run 17, the release: `make release` on a clean checkout of commit 55d6fe4 in an
-empty build folder (record in [runs/r17_release.rst](runs/r17_release.rst)). They equal those of run 16, the
-whole sign-off run of commit 8c4d66d ([runs/r16_signoff.rst](runs/r16_signoff.rst)); the commits between the
-two add run records and the figures that run 16 recorded. Run 16 differs from the closure run 13 (commit
-df4b428, [runs/r13_signoff.rst](runs/r13_signoff.rst)) and the first release, run 14 (commit b8356aa), in the
-hold margin of the routed repair, 8 ps instead of 3 ps (run 15 record).
+Release 1.1 gives back power and area that the closure of release 1.0 spent, at the same outline, pins, pin
+order, macro placement, clocks, budgets and function. Its figures come from run 34, `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit 8ba4107 in an empty build folder
+([runs/r34_signoff.rst](runs/r34_signoff.rst)). The release run of 1.1, `make release` on one clean checkout
+against that record, has not been made yet. Those of 1.0 come from run 17, `make release` of commit 55d6fe4
+([runs/r17_release.rst](runs/r17_release.rst)). Every figure is the sign-off command's unless the row says
+otherwise.
 
-| Target | Specification | Measured, run 17 (release, 55d6fe4) |
-|---|---|---|
-| Core clock, SS 0.63 V 100 C, `func` | 909 ps | +57.2 ps setup, TNS 0; +238.0 ps at FF; sign-off |
-| Scan shift, `shift` | 10 ns | +501.2 ps setup at SS; sign-off |
-| Hold, both modes | met at SS and FF | +16.8 ps at SS, +7.4 ps at FF; sign-off |
-| Setup / hold uncertainty | 25 / 8 ps | in both SDC files |
-| Port registers against the mean arrival | within 5% of the period (45.5 ps) | within 18.3 ps at SS; sign-off |
-| Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um, 31,451 um2; sign-off |
-| Starting utilization | 62% | 62.6% |
-| SLVT share | at most 32% of cells | 10.1% of the placed cells, 7.9% of the final ones |
-| Cell count | about 80,000 placed | 109,060 placed at `ENTRIES` = 32, 90,523 synthesized |
-| Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 in the workload run; sign-off bench |
-| Static IR drop | 3% per rail | VDD 0.76%, VSS 1.62% (estimate, typical-only SRAM model); sign-off |
-| SRAM power for analysis | 31.2 mW | 31.24 mW of 64.92 mW (estimate); sign-off |
-| Layer RC against extraction | within 5% per layer | M2 to M7 within 4.5% (M7 capacitance) |
-| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 99.7% |
-| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 193.7 ps, clock tree 50 / 9.1 ps, global route 30 / 13.6 ps |
-| Detailed route | no router violation | 0, and 0 antenna violations |
-| DRC, LVS | no class beyond a stock block's | pass, pass; sign-off |
-| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS** with the release bars, 29 passed |
+| Target | Specification or goal | 1.0, run 17 (55d6fe4) | 1.1, run 34 (8ba4107) |
+|---|---|---|---|
+| Power on the workload, TT | at most 61.5 mW (1.1 goal) | 64.92 mW | 61.41 mW |
+| Cell area | at most 15,000 um2 (1.1 goal) | 15,661 um2 | 14,805 um2 |
+| Placed standard cells | at most 102,000 (1.1 goal); about 80,000 estimated | 109,060 | 93,180 |
+| Hold buffers in the final layout | | 3,297 | 5,423 (own count) |
+| Core clock, SS 0.63 V 100 C, `func` | 909 ps, at least +45 ps kept (1.1 goal) | +57.2 ps, TNS 0 | +76.1 ps, TNS 0 |
+| Scan shift, `shift` | 10 ns | +501.2 ps at SS | +392.4 ps at SS |
+| Hold, both modes | met at SS and FF, at least +7 ps at FF (1.1 goal) | +16.8 ps SS, +7.4 ps FF | +21.0 ps SS; +12.6 ps (`func`) and +10.1 ps (`shift`) at FF |
+| Setup / hold uncertainty | 25 / 8 ps | in both SDC files | in both SDC files |
+| Port registers against the mean arrival | within 5% of the period (45.5 ps) | 18.3 ps | 32.8 ps |
+| Clock slew at the register pins, TT | at most 60 ps (sign-off) | 43.9 ps | 42.1 ps |
+| Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um | the same |
+| Starting utilization | 62% at RTL freeze | 62.6% | 59.9% at the frozen outline (own check) |
+| SLVT share | at most 32% of cells | 7.9% of the final cells | 6.3% of the final cells |
+| Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 | 4, 2, 3 |
+| Static IR drop | 3% per rail | VDD 0.76%, VSS 1.62% (estimate) | VDD 0.87%, VSS 1.53% (estimate) |
+| SRAM power for analysis | 31.2 mW | 31.24 mW (estimate) | 31.24 mW (estimate) |
+| Layer RC against extraction | within 5% per layer | within 4.5% | within 1.6% (own check) |
+| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 99.7% | 98.8% (own check) |
+| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 193.7 ps | placement 130 / 91.2 ps (own check, endpoints that end within 15% of the period) |
+| Detailed route | no router violation | 0 | 0 |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
+| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS**, 29 passed, release bars | **SIGNOFF PASS**, 28 passed, with `--record`; release run not yet made |
 
 ## Status
 
-Released as 1.0 at commit 55d6fe4. Run 17 rebuilt the block by `make release` from an empty build folder, every
-own check passed, and the sign-off command, run with `--release` against the locked limits and the record of
-run 16, gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Nothing
-stands in [signoff/pending](signoff/pending). The commits after 55d6fe4 add run records, documents and the
-LQ-record monitor of the own checks, and change no RTL and no input of synthesis or of a layout stage. Run 18
-repeated `make release` on commit 19c3d97, with the monitor among the own checks: the same verdict, the same final
-DEF and netlist, and every sign-off figure the same but the simulation's wall time
-([runs/r18_release.rst](runs/r18_release.rst)).
+Release 1.0 at commit 55d6fe4 (run 17) is what the chip integrates. The 1.1 layout is signed off: run 34
+rebuilt the block from an empty build folder, every own check passed, and the sign-off command, run against the
+locked limits and the goals of 1.1 with `--record`, gave `SIGNOFF PASS rfp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Nothing stands in
+[signoff/pending](signoff/pending). The release run of 1.1, `make release` on one clean checkout of the commit that
+carries run 34's record, and the correlation record taken from it are still to be made, so 1.1 is not released.
+Run 31 had failed the clock check and run 33 the hold goal in `shift` at FF (records of runs 31 and 33).
 
 Signed off: function on the RTL and on the synthesized and final netlists (bench, coverage, mutants,
 equivalence), clock-domain crossings, setup and hold in `func` and `shift` at SS and FF on extracted wires with
-5% OCV, the port budgets and the skew at the port registers, slew and capacitance, placement, routing, the supply grid and its
-static drop, DRC and LVS as far as the kit's decks go, and the outline frozen at RTL freeze. The own checks add
-the scan shift through all 16 chains, the four-state run from reset, the clock-gate enables, the LQ-record rows
-between their D1 and D4 writes, the floorplan and
-pin-order rules, the Vt share, the layer RC against extraction, the global-route slack correlation and the
-stage margins (tables in [runs/r17_correlation.rst](runs/r17_correlation.rst)).
+5% OCV, the port budgets and the skew at the port registers, the clock slew, slew and capacitance, placement,
+routing, the supply grid and its static drop, DRC and LVS as far as the kit's decks go, the outline frozen at RTL
+freeze, and the goals of 1.1 on power, cell area, placed cells, setup at SS and hold at FF. The own checks add the
+scan shift through all 16 chains, the four-state run from reset, the clock-gate enables, the LQ-record rows between
+their D1 and D4 writes, the floorplan and pin-order rules, the Vt share, the layer RC against extraction, the
+global-route slack correlation and the stage margins (tables of run 34 in
+[runs/r34_correlation.rst](runs/r34_correlation.rst)).
 
 Estimates: the register files have a typical-only Liberty view, so their timing with its 10% derate, the power
-(31.24 mW of the 64.92 mW are the register files, as the specification states for analysis) and the static drop
-rest on that model. The register files are empty cells in the GDS and black boxes to DRC and LVS.
+(31.24 mW are the register files, as the specification states for analysis) and the static drop rest on that
+model. The register files are empty cells in the GDS and black boxes to DRC and LVS. The power on the workload
+leaves 0.09 mW to the 61.5 mW goal, and comes from a run without cell delays, so glitch power is left
+out.
 
-Open weaknesses, none of them a miss of a limit: hold at FF has 7.4 ps of slack, 0.6 ps less than the 8 ps
-that the routed repair keeps, since the sign-off extraction reads the worst hold path 0.7 ps below the flow's; the M7 capacitance of the
-fitted layer values lies 4.5% from extraction against the 5% limit, the global route leaves three gcells one
-track over capacity, which the detailed router clears with no violation, and the block places 109,060 cells
-against the estimate of about 80,000 at the smallest `ENTRIES` that keeps the workload's predictions (run 3
-record).
-
-The global-route estimate had missed its correlation target in runs 11 and 12 (93.5% within 25 ps), because the
-detailed router widens the spacing of late nets by itself. The global-route stage now gives the long nets of
-late paths twice the spacing as a rule between two routes, so that the estimate sees it (run 13 record).
+Open weaknesses, none of them a miss of a limit or a goal: the placement margin is 130 ps, where a model that
+saw everything would need about 60; the enables of the design's own clock gates, behind which the gates of
+synthesis sit, still lose 85 to 113 ps from placement to routing, since placement plans them 110 ps ahead where
+the tree puts them up to about 210 ps ahead. The stage drift counts only the endpoints that end within 15% of the
+period. Hold buffers rise from 3,297 to 5,423: the tree stage needs fewer at the scan links and input port
+registers, but the routed repair keeps 17 ps of hold margin, set after run 33, because the `clk_reg` root delay is
+set against the tree stage's mean arrival, 30 ps above the final one, which the register port's inputs feel in
+`shift`; setting it against the final mean would let the margin return to 10 ps. The block places 93,180 cells against the
+estimate of about 80,000 at the smallest `ENTRIES` that keeps the workload's predictions (run 3 record).
 
 The sign-off mutant check catches 29 of 30 mutants and 18 of 20 in control logic. Survivors 92 and 95 only open
-an LQ-record clock gate more often than needed, and the sign-off bench may not reach inside the design, so the
-own check `make gate-enable-sim` runs the bench with a monitor on every clock gate, which fails every run with
-the gates left open. Survivor 20 leaves 8 instead of 0 in the context low bits of LQ-record row 57 between its D1
-and D4 writes, which no AGU address read at the pins can see, since the interface puts the AGU address four or
-more cycles after dispatch, after the D4 write, and the testbench asserts that rule on its own stimulus. The same
-own check therefore also binds a monitor into the dispatch unit that compares each row between its D1 and D4
-writes with zero, as the specification states (LQ record); `make monitor-sim-bad` makes survivor 20's change and
-fails all 12 runs, where the bench without the monitors passes all 12 (record in
-[runs/lq_record_monitor.rst](runs/lq_record_monitor.rst)). The sign-off command's mutant figures stay as they are,
-since its bench runs without the monitors.
+an LQ-record clock gate more often than needed, and survivor 20 changes an LQ-record row between its D1 and D4
+writes, which no AGU address read at the pins can see; the own check `make gate-enable-sim` runs the bench with a
+monitor on every clock gate and on the LQ record, which catches all three
+([runs/lq_record_monitor.rst](runs/lq_record_monitor.rst)).
 
-Hold repair leaves 3,297 hold buffers in the final layout (run 16 record), against 8,308 in run 9. The
-specification breaks them down by cause and states the size at 32 entries (Floorplan, Size, and Clocking and
-timing, Hold buffers).
+The 1.1 changes, each judged on trial layouts (runs 19 to 29, [runs/r19_trials.rst](runs/r19_trials.rst)) and
+broken down against the 1.0 layout ([runs/r18_breakdown.rst](runs/r18_breakdown.rst)):
+
+- Synthesis turns every register enable into a clock gate of the kit, 1,306 gates for 8,071 registers, mostly
+  rows of the LQ record and fields of the entries behind the design's own gates. This gives most of the power and
+  of the cells.
+- A gate over at most eight registers drives them without a tree buffer, sized up for the clock slew at them.
+- Placement times each clock gate at its planned clock lead, and input ports that feed registers alone get a delay
+  cell as their port buffer. The placement margin falls from 215 to 130 ps.
+- The placer keeps none of its own repair buffers, and the tied pins of each macro share one tie cell.
+- The scan chains are walked by the early and late clocks of their flops.
+
+Rebuilding 1.0: `git checkout 55d6fe4` and `make finish views` rebuild the layout and views of release 1.0 in an
+empty build folder; this was not run again after run 17. Its sign-off record is `runs/signoff.csv` of that commit; the sign-off
+configuration of today's lock also holds the bench files locked after 55d6fe4, so its `lock` check would judge
+that commit against files that it predates.
 
 ## Building
 
@@ -106,7 +118,8 @@ make layer-rc-write margins-write FIT_SOURCE=...      # write the block's layer 
 make risk-paths                                       # worst setup path of each risk class, final layout
 make views views-sdc-check                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
 make floorplan-picture image-route                    # small floorplan picture, routed picture
-make ir-map IR_MAP=runs/r17_ir                        # drop maps of the last sign-off run
+make ir-map IR_MAP=runs/r33_ir                        # drop maps of the last sign-off run
+make power-breakdown                                  # power and area by kind of cell, last sign-off run
 make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock gates and LQ record
 make model                                            # Murphi models of the entry protocol (outside CI)
 make signoff SIGNOFF_ARGS=--record                    # the whole flow, every own check and the sign-off run

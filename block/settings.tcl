@@ -1,6 +1,7 @@
 # clocks
 # The register-port clock is a small domain of its own. The clock-tree stage delays its root until its mean
-# arrival meets that of the core clock, and its flops close one scan chain behind a lock-up latch.
+# arrival meets that of the core clock as routed (register_port_clock_lag in the margins), and its flops close
+# one scan chain behind a lock-up latch.
 set core_clock clk
 set register_port_clock clk_reg
 

@@ -244,16 +244,18 @@ estimate_parasitics -placement
 
 # register-port clock root delay
 # In shift both trees take one tester clock, so the small register-port tree is delayed at its root by a chain
-# of tree buffers until its mean arrival meets that of the core clock. Cells of the same kind as the tree keep
-# the two matched at the fast corner as well.
+# of tree buffers until its mean arrival meets that of the core clock where it binds, for hold at the fast
+# corner. Routed wires run faster than this stage's estimate, the long core tree by more than the register-port
+# tree with its chain of cells, so the chain aims register_port_clock_lag below the core clock's estimated mean.
+# Cells of the same kind as the tree keep the two close at the slow corner as well.
 set register_port_net [[$block findBTerm $register_port_clock] getNet]
 lassign [center [[lindex [$register_port_net getBTerms] 0] getBBox]] port_x port_y
 set delay_master [lindex $tree_cells 0]
-set target [mean_clock_arrival $core_clock func_slow]
-set start [mean_clock_arrival $register_port_clock func_slow]
+set target [expr {[mean_clock_arrival $core_clock func_fast] - $register_port_clock_lag}]
+set start [mean_clock_arrival $register_port_clock func_fast]
 set chain {}
 while {[llength $chain] < 40} {
-  set reached [mean_clock_arrival $register_port_clock func_slow]
+  set reached [mean_clock_arrival $register_port_clock func_fast]
   set step [expr {[llength $chain] > 0 ? ($reached - $start) / [llength $chain] : 0}]
   if {$reached + $step / 2 >= $target} {
     break
@@ -386,7 +388,8 @@ proc port_registers {{direction ""}} {
 }
 
 set handle [open $report_dir/cts_clock.txt w]
-puts $handle "$register_port_clock root delay: [llength $chain] x $delay_master"
+puts $handle [format "%s root delay: %d x %s, aimed at %.1f ps at the fast corner, %.1f ps below the core clock's mean" \
+  $register_port_clock [llength $chain] $delay_master $target $register_port_clock_lag]
 set ports [port_registers]
 foreach clock [list $core_clock $register_port_clock] {
   set sinks [::clock_arrival::sinks $clock]

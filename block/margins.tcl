@@ -16,7 +16,8 @@ set register_port_clock_lag 16.8
 # A top that times the block flat, with its own clock tree and extraction, reads the inner hold paths a few
 # picoseconds apart from the block's own analysis, so routed hold keeps 10 ps in hand: 8 ps, as much as the hold
 # uncertainty, and 2 ps for sign-off's own extraction and mean clock arrival, which read the worst hold path 1.5 ps
-# below the flow's in run 31 and 1.3 ps below it in func in run 33. The
+# below the flow's in run 31 and 1.3 ps below it in func in run 33; with the constraints read on the extraction,
+# the register that the port budgets count from arrives within 1 ps of sign-off's at the fast corner (run 36). The
 # setup margin keeps the repair from spending setup slack that the port budgets need, and has it lift every path
 # under 50 ps: the specification keeps 5% of the period, 45 ps, and sign-off extraction reads a few ps apart.
 set eco_hold_margin 10

@@ -14,9 +14,6 @@ foreach mode {func shift} {
     lappend scenes ${mode}_$corner
   }
 }
-read_sdc -mode func $func_sdc
-read_sdc -mode shift $shift_sdc
-free_scan_enable {func shift}
 
 proc write_summary {file title} {
   set handle [open $file a]
@@ -30,12 +27,18 @@ proc write_summary {file title} {
 }
 
 # timing on extracted wires
-# The timer takes the extraction only through a SPEF file; without it the reports mix in estimates.
+# The timer takes the extraction only through a SPEF file; without it the reports mix in estimates. The
+# constraints come after it: their port budgets count from the register nearest the mean clock arrival, and
+# read on the estimate that register was one about 6 ps later at the fast corner than the one on extraction,
+# which sign-off takes, so that the repair saw the inputs' hold paths 6 ps better than sign-off (run 36).
 set summary $report_dir/eco_timing.txt
 file delete $summary
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/5_3_eco_start.spef
 read_spef $level_dir/5_3_eco_start.spef
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+free_scan_enable {func shift}
 write_summary $summary "routed, before the change"
 
 # every instance as it was, to count what the repair adds, resizes or moves

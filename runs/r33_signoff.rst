@@ -28,6 +28,11 @@ and its ``clk_reg`` registers arrive at 387.0 ps. The inputs of ``clk_reg`` regi
 ``shift`` at FF 6.8 ps worse than the flow's own report, which read 10.0 ps after the routed repair kept its 10 ps
 margin. The routed repair now keeps 17 ps of hold slack (commit 8ba4107), and run 34 repeats the sign-off.
 
+Correction from run 36: the flow's routed timing saw the late ``clk_reg`` registers too, so the root delay made
+those inputs' hold larger to meet, but it is not what set the flow's figure 6.8 ps apart from sign-off's. That
+difference comes from the register that the port budgets count from, which the routed repair chose on the
+estimate before it read the extraction (run 36 record).
+
 Figures
 -------
 

@@ -84,7 +84,8 @@ The routed repair's 17 ps hold margin added 2,748 delay cells to run 33's layout
 most of them on paths that met the 10 ps margin before. The cause that called for it is the ``clk_reg`` root
 delay, which the clock-tree stage sets against the core clock's mean arrival on its own estimate, 30 ps above the
 mean that sign-off reads on the final layout (run 33 record); setting that delay against the final mean would let
-the margin return to 10 ps. The pictures are ``r34_floorplan.png``, ``r34_route.png`` and the drop maps
+the margin return to 10 ps (run 36 found the flow's figure set apart from sign-off's by the register that the port
+budgets count from instead; run 36 record). The pictures are ``r34_floorplan.png``, ``r34_route.png`` and the drop maps
 ``r34_ir_VDD.png`` and ``r34_ir_VSS.png``, and the correlation and drift tables are in ``r34_correlation.rst``.
 
 Not run

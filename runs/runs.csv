@@ -33,3 +33,5 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 32,e882ed1,32,trial: sign-off clocks and power only; both pass,+64.2 (extracted),0,+8.1 (extracted),not read,0,90210,14640,r31_signoff.rst
 33,f23ec34,32,sign-off (GDS); SIGNOFF FAIL (goal: hold in shift at FF),+76.0 (sign-off),0,+3.2 (sign-off; +8.7 in func),not read,0,90432,14645,r33_signoff.rst
 34,8ba4107,32,sign-off (GDS); SIGNOFF PASS with the 1.1 goals,+76.1 (sign-off),0,+10.1 (sign-off; shift),not read,0,93180,14805,r34_signoff.rst
+35,9761bd0,32,release (GDS); SIGNOFF PASS; layout of run 34,+76.1 (sign-off),0,+10.1 (sign-off; shift),not read,0,93180,14805,r35_release.rst
+36,a1e19a0,32,sign-off (GDS); SIGNOFF FAIL (goal: hold in shift at FF),+78.0 (sign-off),0,+5.5 (sign-off; +9.2 in func),not read,0,90468,14646,r36_signoff.rst

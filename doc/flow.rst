@@ -23,7 +23,8 @@ File                            Contents
                                 as Tcl variables
 ``block/macro_placement.tcl``   the floorplan's macro groups, found by instance name, and their placement
 ``block/pin_order.tcl``         the generator of the pin order (``tclsh block/pin_order.tcl [FILE]``)
-``block/margins.tcl``           hold, slew and capacitance margins of the repairs, and the setup margins
+``block/margins.tcl``           hold, slew and capacitance margins of the repairs, the setup margins, and the
+                                measured lag of the ``clk_reg`` tree's routed mean arrival
 ``block/setup_margins.tcl``     setup margins of the stages, written by ``make margins-write``
 ``block/layer_rc.tcl``          unit resistance and capacitance of each layer, written by ``make layer-rc-write``
 ``design.json``                 the top, the RTL files in reading order, the clocks, resets and macros, which the
@@ -79,8 +80,9 @@ Variable                              rfp                    Use
 ====================================  =====================  ==================================================
 ``core_clock``                        ``clk``                the clock of most registers and of the macros
 ``register_port_clock``               ``clk_reg``            a small second domain: the clock tree delays its
-                                                             root to the core clock's mean arrival, and its
-                                                             flops close one scan chain behind a lock-up latch
+                                                             root to the core clock's mean arrival as routed,
+                                                             and its flops close one scan chain behind a
+                                                             lock-up latch
 ``scan_enable_port``                  ``scan_en``            the scan enable, freed from case analysis during
                                                              repair
 ``scan_in_port``, ``scan_out_port``   ``scan_in``,           the chain ports, one bit per chain

@@ -307,7 +307,9 @@ chain ends on a synchronizer stage.
 In ``shift`` both clock pins must be driven from one tester clock at 10 ns with one waveform. The shift constraints
 define one clock on both pins, so the two are timed as one synchronous clock with the same delay up to the pins.
 The ``clk_reg`` tree is delayed at its root by a chain of tree buffers until its mean arrival meets that of
-``clk``. ``scan_en`` is held at 1 throughout ``shift``, where it also holds the clock gates open through its test
+``clk`` at the fast corner, where hold binds. The chain is set in the clock-tree stage, whose estimate runs slower
+than the routed wires on the long ``clk`` tree than on the short ``clk_reg`` one, so it aims 16.8 ps below the
+estimated mean of ``clk``, the difference measured from the tree stage to sign-off in run 34. ``scan_en`` is held at 1 throughout ``shift``, where it also holds the clock gates open through its test
 enable, and it is 0 in ``func``. It is a constant in both modes, so no path from it is timed, and a change of it
 must settle before the next clock edge. Outside ``shift``, ``scan_out[i]`` is forced low by an AND of ``scan_en``
 and the end of the chain, and a buffer beside each pin drives it.

@@ -1103,9 +1103,10 @@ endpoints that ended under 70 ps lost 80.4 ps (runs 19 to 29 record and the
 run 31 record, which also holds run 30). The floor of the clock-tree margin is the 50 ps set over the
 46 ps that run 6 measured before the estimates took the extraction rules.
 
-Repair on the extracted routing keeps a hold margin of 8 ps, the hold
-uncertainty, and lifts every path under 50 ps of setup slack, 5 ps over the
-5% of the period that the release keeps. A top that times the block flat, with
+Repair on the extracted routing keeps a hold margin of 10 ps, the hold
+uncertainty and 2 ps for sign-off's own extraction and mean clock arrival
+(8 ps in release 1.0), and lifts every path under 50 ps of setup slack, 5 ps
+over the 5% of the period that the release keeps. A top that times the block flat, with
 its own clock tree and extraction, reads the inner hold paths a few
 picoseconds apart from the block's own analysis, and with a margin of 3 ps
 the release of run 14 had only 4.4 ps of hold slack at FF (run 15 record).

@@ -1,5 +1,5 @@
 Run 36: sign-off of the layout with the clk_reg root delay aimed at the routed mean, one goal missed
-===================================================================================================
+====================================================================================================
 
 The run
 -------
@@ -65,7 +65,7 @@ setup, ``func`` SS / FF                         +76.1 / +242.3 ps     +78.0 / +2
 setup, ``shift`` SS / FF                        +392.4 / +625.0 ps    +391.4 / +625.1 ps
 hold, ``func`` SS / FF                          +21.0 / +12.6 ps      +13.9 / +9.2 ps
 hold, ``shift`` SS / FF                         +21.0 / +10.1 ps      +13.9 / +5.5 ps
-port registers against the mean arrival        32.8 ps (shift, SS)   26.9 ps (func, SS)
+port registers against the mean arrival         32.8 ps (shift, SS)   26.9 ps (func, SS)
 clock-pin slew, TT                              42.1 ps               36.2 ps
 static drop, VDD / VSS                          0.87% / 1.53%         0.87% / 1.53%
 power, workload at TT                           61.41 mW              61.34 mW

@@ -8,14 +8,17 @@ fixed in the plan without easing a requirement. R14 to R16 come from a second
 review of the corrected plan, and R17 was found in the RTL by the testbench's
 random run with seed 2. R18 to R21 come from the clocking and the flow of
 release 1.1, whose synthesis puts clock gates on register enables; R19 to R21
-from a review of the 1.1 changes by a reviewer who had no part in them. Every fix is built in the RTL or stated in the
+from a separate review of the 1.1 changes, and R22 from the sign-off of run
+36. Every fix is built in the RTL or stated in the
 interface rules. The last column says which test or run covers each case
 and its result. The testbench runs named there are the twelve runs of the
 sign-off command's bench check, which passed in run 13, the whole sign-off
 run of commit df4b428 from an empty build, in run 14, the release run of
 commit b8356aa, in run 16, the whole sign-off run of commit 8c4d66d, in
 run 17, the release run of commit 55d6fe4, in run 18, the release run of
-commit 19c3d97, in run 34, the whole sign-off run of commit 8ba4107, and in
+commit 19c3d97, in run 34, the whole sign-off run of commit 8ba4107, in
+run 35, the release run of commit 9761bd0, in run 37, the whole sign-off run
+of commit b14edab, in run 38, the release run of commit 148f2d5, and in
 CI. The protocol models
 ran with ``make model`` at commit d78ffff: the message model reached 82,664
 states and the pipeline model 72,706, with no error.
@@ -278,3 +281,17 @@ states and the pipeline model 72,706, with no error.
        85 to 113 ps from placement to extraction, within the 130 ps margin,
        and the stage drift counts them.
      - Stage drift of run 34.
+   * - R22
+     - serious
+     - The routed repair read the constraints before the extraction, so the
+       port budgets counted from the register nearest the mean clock arrival
+       on the estimate. On the extraction that register arrived 6.6 ps later
+       at FF than the one that sign-off takes, and the repair read the
+       register port's inputs in ``shift`` at 10.1 ps of hold slack where
+       sign-off read 5.5 ps (run 36), and 10.0 ps where it read 3.2 ps
+       (run 33).
+     - The routed repair reads the constraints after the extraction; the
+       register it counts from then arrives within 1 ps of sign-off's in
+       both modes.
+     - Sign-off of run 37: hold at FF +9.2 ps in both modes, and the
+       register port's inputs no longer among the worst paths.

@@ -189,7 +189,9 @@ Placement times ideal clocks, with each clock gate's clock pin at its planned le
 buffers every input port whose loads are register data pins alone with ``input_delay_cell``, whose delay covers
 most of the hold that the inputs' minimum delay of zero asks for. The tied pins of each macro share one tie cell
 of each kind. The clock-tree stage holds the clock nets of small gates out of the tree builder, walks the scan
-chains again by the clocks of their flops, and hangs the macro clock pins. ``make power-breakdown`` groups the
+chains again by the clocks of their flops, and hangs the macro clock pins. The routed repair reads both modes'
+constraints after the extraction, since their port budgets count from the register nearest the mean clock
+arrival, which the timing in force at that moment decides. ``make power-breakdown`` groups the
 last sign-off run's power and area by kind of cell and by threshold voltage into
 ``reports/power_breakdown.txt``.
 

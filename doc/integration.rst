@@ -15,17 +15,17 @@ of them.
 Release 1.1
 ===========
 
-Release 1.1 is to replace release 1.0 (commit 55d6fe4) with a layout that takes less power and area at the same
-outline, pins, pin order, macro placement, port budgets, clocks and function. Its layout is signed off by run 34;
-its release run, which writes the views of the hand-off, has not been made yet, and release 1.0 stays the one to
-integrate until it is. What changes for the integrator:
+Release 1.1 (commit 148f2d5) replaces release 1.0 (commit 55d6fe4) with a layout that takes less power and area
+at the same outline, pins, pin order, macro placement, port budgets, clocks and function. Its release run, run 38,
+rebuilt it from an empty build folder, wrote the views of the hand-off and passed sign-off with the release bars.
+What changes for the integrator:
 
 - Views: every hand-off view is written again from the 1.1 layout. The abstract keeps the 1.0 outline, pins and
   supply pins; the Liberty models carry the 1.1 arcs and clock insertion, and the SPEF, netlist and GDS are new.
 - Clock insertion: the mean clock arrival at the block's registers, which the top must allow for, moves from
-  323.2 to 360.1 ps at SS and from 195.5 to 208.2 ps at FF (`Run figures`_), because most registers of
+  323.2 to 359.3 ps at SS and from 195.5 to 208.0 ps at FF (`Run figures`_), because most registers of
   the LQ record and the entries are now clocked through one more clock gate and the tree is rebalanced.
-- Power: 61.41 mW on the workload at the typical corner, against 64.92 mW, of which the register files take
+- Power: 61.34 mW on the workload at the typical corner, against 64.92 mW, of which the register files take
   the same 31.2 mW. The static drop is stated again in `Run figures`_.
 - Scan: the chains keep their ports, count and lengths; their order inside the block is new.
 
@@ -172,7 +172,7 @@ A budget is the delay outside the block, given as an input or output delay again
 from the mean clock arrival at the block's port registers, not from the clock pin (see `Clock insertion`_). The
 minimum delays are 0. The constraints put a ``BUFx4_ASAP7_75t_L`` driver and a 2 fF load on each port, with setup
 and hold uncertainty of 25 ps and 8 ps, an on-chip variation derate of 0.95 and 1.05, and 0.90 and 1.10 on the
-register files. Inside the block, the repair on the extracted routing keeps 17 ps of hold slack at FF beyond
+register files. Inside the block, the repair on the extracted routing keeps 10 ps of hold slack at FF beyond
 these constraints in the 1.1 layout (8 ps in release 1.0), for a top that times the block flat with its own clock
 tree and extraction and reads the inner hold paths a few picoseconds apart from the block's own analysis; the
 sign-off gives the figures in `Run figures`_.
@@ -307,10 +307,11 @@ chain ends on a synchronizer stage.
 In ``shift`` both clock pins must be driven from one tester clock at 10 ns with one waveform. The shift constraints
 define one clock on both pins, so the two are timed as one synchronous clock with the same delay up to the pins.
 The ``clk_reg`` tree is delayed at its root by a chain of tree buffers until its mean arrival meets that of
-``clk`` at the fast corner, where hold binds. The chain is set in the clock-tree stage, whose estimate runs slower
-than the routed wires on the long ``clk`` tree than on the short ``clk_reg`` one, so it aims 16.8 ps below the
-estimated mean of ``clk``, the difference measured from the tree stage to sign-off in run 34. ``scan_en`` is held at 1 throughout ``shift``, where it also holds the clock gates open through its test
-enable, and it is 0 in ``func``. It is a constant in both modes, so no path from it is timed, and a change of it
+``clk`` at the fast corner, where hold binds. The chain is set in the clock-tree stage, whose estimate runs
+further above the routed wires on the long ``clk`` tree than on the short ``clk_reg`` one, so it aims 16.8 ps
+below the estimated mean of ``clk``, the difference measured from the tree stage to sign-off in run 34; in run 37
+the ``clk_reg`` registers' mean arrival at FF came within 2 ps of that of all registers. ``scan_en`` is held at 1
+throughout ``shift``, where it also holds the clock gates open through its test enable, and it is 0 in ``func``. It is a constant in both modes, so no path from it is timed, and a change of it
 must settle before the next clock edge. Outside ``shift``, ``scan_out[i]`` is forced low by an AND of ``scan_en``
 and the end of the chain, and a buffer beside each pin drives it.
 
@@ -355,9 +356,9 @@ The following figures are not in any report of the block:
 Run figures
 ===========
 
-The figures below come from run 34, the whole sign-off run of the 1.1 layout, ``make signoff
-SIGNOFF_ARGS=--record`` on a clean checkout of commit 8ba4107 in an empty build folder (the record of run 34), and
-those of release 1.0 from run 17, its release (the record of run 17). A later sign-off run replaces this table, and
+The figures below come from run 38, the release run of 1.1, ``make release`` on a clean checkout of commit
+148f2d5 in an empty build folder (the record of run 38), which found again those of run 37, the whole sign-off
+run of the same layout, and those of release 1.0 from run 17, its release (the record of run 17). A later sign-off run replaces this table, and
 the sections above refer to it rather than repeat its figures.
 
 .. list-table::
@@ -366,35 +367,35 @@ the sections above refer to it rather than repeat its figures.
 
    * - Figure
      - Run 17 (1.0)
-     - Run 34 (1.1)
+     - Run 38 (1.1)
      - Source
    * - setup slack, ``func`` at SS
      - +57.2 ps
-     - +76.1 ps, total negative slack 0
+     - +78.0 ps, total negative slack 0
      - sign-off
    * - setup slack, ``shift`` at SS
      - +501.2 ps
-     - +392.4 ps
+     - +391.4 ps
      - sign-off
    * - hold slack at FF, ``func`` / ``shift``
      - +7.4 / +7.4 ps
-     - +12.6 ps / +10.1 ps
+     - +9.2 ps / +9.2 ps
      - sign-off
    * - mean clock arrival at the registers, final layout, SS / FF
      - ``clk`` 323.2 / 195.5 ps
-     - ``clk`` 360.1 / 208.2 ps
+     - ``clk`` 359.3 / 208.0 ps
      - sign-off
-   * - port registers against that mean, SS
+   * - port registers against that mean, both modes
      - within 18.3 ps
-     - within 32.8 ps
+     - within 26.9 ps
      - sign-off
    * - clock-pin slew at the registers, TT
      - 43.9 ps
-     - 42.1 ps
+     - 36.2 ps
      - sign-off
    * - power at TT on the workload run, ``func``
      - 64.92 mW (estimate)
-     - 61.41 mW, of which the register files 31.24 mW (estimate)
+     - 61.34 mW, of which the register files 31.24 mW (estimate)
      - sign-off
    * - static drop, VDD / VSS
      - 0.76% / 1.62% (estimate)
@@ -402,7 +403,7 @@ the sections above refer to it rather than repeat its figures.
      - sign-off
    * - placed cells, cell area
      - 109,060, 15,661 um2
-     - 93,180, 14,805 um2
+     - 90,485, 14,647 um2
      - sign-off
    * - scan flops and chains
      - 17,380 in 16 chains of 1,086 to 1,087

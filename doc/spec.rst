@@ -766,7 +766,7 @@ Macro                   Count  Size (um)    Area (um\ :sup:`2`)
 ======================  =====  ===========  ===================
 
 At ``ENTRIES`` = 32 the 1.1 design synthesizes to 77,880 cells and places as
-93,180 cells (14,805 um\ :sup:`2`) in run 34. Release 1.0 synthesized to
+90,485 cells (14,647 um\ :sup:`2`) in run 37 and its release run 38. Release 1.0 synthesized to
 90,523 cells and placed 109,060 (15,661 um\ :sup:`2`, run 16). The 1.1 design
 reached its size by these changes, each judged on a trial layout (runs 19 to
 29 record):
@@ -895,26 +895,26 @@ sign-off read a copy made at build time with the internal power removed, the
 leakage set to zero and the timing unchanged.
 
 The block's power is the sign-off figure at the typical corner on the
-testbench's workload. The 1.1 layout takes 61.41 mW, of which the register
+testbench's workload. The 1.1 layout takes 61.34 mW, of which the register
 files take 31.2 mW, against 64.92 mW in release 1.0. ``make power-breakdown``
 groups the standard cells' share by kind of cell (run 16's layout in the run
-18 record, run 34's in the run 34 record):
+18 record, run 37's in the run 37 record):
 
 ===================  ================  ================  =============================================
-Group                1.0, run 18 (mW)  1.1, run 34 (mW)  Change
+Group                1.0, run 18 (mW)  1.1, run 37 (mW)  Change
 ===================  ================  ================  =============================================
-registers            14.82             11.40             most register enables are clock gates
+registers            14.82             11.41             most register enables are clock gates
 clock gates          0.09              0.82              1,306 gates from synthesis
-clock tree buffers   7.20              7.03
-repair buffers       5.01              1.90              none kept from the placer's passes
-hold buffers         0.15              0.21              5,423 cells, against 3,297
+clock tree buffers   7.20              7.02
+repair buffers       5.01              1.91              none kept from the placer's passes
+hold buffers         0.15              0.13              2,730 cells, against 3,297
 port buffers         0.51              0.22              delay cells at the inputs
-other logic          5.89              8.59              drives the loads of the buffers that are gone
-all standard cells   33.68             30.16
+other logic          5.89              8.60              drives the loads of the buffers that are gone
+all standard cells   33.68             30.14
 ===================  ================  ================  =============================================
 
 The switching power of a net counts at its driver, so the repair buffers and
-the other logic are best read together: 10.90 mW in 1.0, 10.49 mW in 1.1.
+the other logic are best read together: 10.90 mW in 1.0, 10.51 mW in 1.1.
 
 Leakage is under 0.2 mW at the typical corner in both releases, so the choice
 of threshold voltage hardly moves this figure.
@@ -1085,12 +1085,12 @@ percentile, mostly at the gates' enables and at the dispatch input registers,
 whose hold buffers came after placement.
 
 ==============  ===================  ============  ===========  ============
-Stage           Timed with           Loss, 1.0     Margin, 1.1  Loss, run 34
+Stage           Timed with           Loss, 1.0     Margin, 1.1  Loss, run 37
                                      (run 16, ps)  (ps)         (ps)
 ==============  ===================  ============  ===========  ============
-placement       planned gate clocks  193.7         130          91.2
-clock tree      propagated clocks    9.1           50           0.9
-global route    propagated clocks    13.6          30           7.0
+placement       planned gate clocks  193.7         130          89.4
+clock tree      propagated clocks    9.1           50           2.0
+global route    propagated clocks    13.6          30           16.6
 ==============  ===================  ============  ===========  ============
 
 Release 1.0's losses count all 2,000 endpoints, with ideal clocks at placement.
@@ -1120,14 +1120,14 @@ A buffer counts for the first pin that it reaches. The counts are those of
 the tree stage; the routed repair adds the rest:
 
 ======================  ======  ======  ==============  ===============================================
-Pin served              Run 9   Run 16  Run 34 (1.1)    Cause
+Pin served              Run 9   Run 16  Run 37 (1.1)    Cause
 ======================  ======  ======  ==============  ===============================================
-scan input (``shift``)  6,266   1,357   1,173           skew between the leaf nets of successive flops
-input port register     920     963     580             minimum input delay of 0 at the mean arrival
+scan input (``shift``)  6,266   1,357   1,171           skew between the leaf nets of successive flops
+input port register     920     963     562             minimum input delay of 0 at the mean arrival
 macro input             944     649     553             50 ps of hold on every macro input
-register data           57      55      80              skew between gated and free branches
-other                   121     234     108             buffers that also feed logic
-all                     8,308   3,258   2,494
+register data           57      55      69              skew between gated and free branches
+other                   121     234     147             buffers that also feed logic
+all                     8,308   3,258   2,502
 ======================  ======  ======  ==============  ===============================================
 
 Run 9 stitched the chains before the tree, so successive flops of a chain
@@ -1142,10 +1142,15 @@ covered inside the block. In 1.1 the port buffer of each input that
 feeds registers alone is a delay cell (``HB4xp67``), which covers most of it.
 The gates that synthesis adds clock most registers of the LQ record and the
 entries through one more cell, which moves hold between classes: the macro
-inputs' registers are among them. The final layout of run 34 holds
-5,423 cells placed by the hold repair, against 3,297 in release 1.0. Most of the rise comes from the routed repair's hold
-margin of 17 ps, which run 33 called for at the register port's inputs in ``shift``
-(run 33 record).
+inputs' registers are among them. The final layout of run 37 holds
+2,730 cells placed by the hold repair, against 3,297 in release 1.0 and
+5,423 in run 34, whose routed repair kept 17 ps of hold margin after run 33
+had missed the hold goal at the register port's inputs in ``shift``. That
+miss came from the routed repair's reading of the port budgets: it chose the
+register that they count from on the estimate, before the extraction, one
+that arrived about 6 ps later at FF than the one that sign-off takes (runs 33
+and 36 records). The routed repair now reads the constraints on the
+extraction and keeps 10 ps.
 
 Crossings
 ---------

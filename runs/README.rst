@@ -18,8 +18,8 @@ needs a reason from a report, a review or a failing test, named in its commit.
    :header-rows: 1
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
-``--record`` (run 34 for the 1.1 layout; run 16 had renewed the record of run 13 for release 1.0), against which a release
-run of the same layout compares its figures. The release of run 14 found those of run 13 again, and the release
+``--record`` (run 37 for release 1.1; run 16 had renewed the record of run 13 for release 1.0), against which a
+release run of the same layout compares its figures. The release of run 14 found those of run 13 again, and the release
 of run 17 those of run 16. ``r17_floorplan.png``, ``r14_floorplan.png``, ``r13_floorplan.png`` and
 ``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 17, 14, 13 and 12, and
 ``r17_route.png``, ``r14_route.png``, ``r13_route.png`` and ``r12_route.png`` by ``make image-route``, reduced to
@@ -33,8 +33,13 @@ power-breakdown`` does. Run 30 is the first build of the 1.1 flow at eight threa
 which failed on the clock slew behind the gates of synthesis, and run 32 a trial of the fix, which ran the clock and
 power checks alone (all three in ``r31_signoff.rst``). Run 33 is the whole sign-off run of the fixed layout, which
 missed the hold goal in ``shift`` at FF (``r33_signoff.rst``), and run 34 the whole sign-off run with the larger
-hold margin, whose ``--record`` renewed ``signoff.csv`` (``r34_signoff.rst``). The release run of 1.1 is still to
-be made. ``r33_floorplan.png``, ``r33_route.png``, ``r34_floorplan.png`` and ``r34_route.png`` are drawn from the
+hold margin, whose ``--record`` renewed ``signoff.csv`` (``r34_signoff.rst``). Run 35 is the release run of that
+layout (``r35_release.rst``), which passed; run 36 the whole sign-off run of the layout with the ``clk_reg`` root
+delay aimed at the routed mean and a 10 ps hold margin, which missed the hold goal in ``shift`` at FF
+(``r36_signoff.rst``); run 37 the whole sign-off run of its fix, whose ``--record`` renewed ``signoff.csv``
+(``r37_signoff.rst``); and run 38 the release run of 1.1 (``r38_release.rst``). ``r37_floorplan.png``,
+``r37_route.png`` and ``r37_ir_*.png`` are drawn from run 37 in the same way as those of run 34 below, and ``r38_correlation.rst`` is written by
+``make correlation-record RUN=38`` from the release run's own checks. ``r33_floorplan.png``, ``r33_route.png``, ``r34_floorplan.png`` and ``r34_route.png`` are drawn from the
 final DEF of runs 33 and 34, ``r34_ir_*.png`` by ``make ir-map`` from run 34, and ``r34_correlation.rst`` by ``make
 correlation-record RUN=34`` from run 34's own checks.
 Run 18 is ``make release`` on commit 19c3d97, which has that monitor; its layout and figures are those of run 17, so

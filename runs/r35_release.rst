@@ -41,5 +41,5 @@ What it left
 
 Run 35 is a whole release of the layout of run 34, with its 17 ps routed hold margin and 5,423 cells placed by
 the hold repair. The layout that followed it aims the ``clk_reg`` root delay at the routed mean arrival and
-returns the margin to 10 ps (runs 36 and 37 records), so no correlation record or pictures were drawn from this
+returns the margin to 10 ps (runs 36 to 38 records), so no correlation record or pictures were drawn from this
 run.

@@ -6,9 +6,9 @@ prediction. One unit serves each performance core of a phone SoC. It is one flat
 18 register-file macros (twelve for the stride and context predictors, six for the buffer) and `ENTRIES` = 32
 buffer entries, and it is closed with the project's own Tcl flow driven by make.
 
-<img src="runs/r34_floorplan.png" width="160" alt="floorplan of rfp, the 1.1 layout of run 34: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
+<img src="runs/r37_floorplan.png" width="160" alt="floorplan of rfp, the 1.1 layout of run 37: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
 
-The picture is the final layout of run 34, the sign-off of the 1.1 layout: standard-cell density in grey, the six buffer macros (red) in two columns
+The picture is the final layout of run 37, the sign-off of the 1.1 layout, which the release run 38 rebuilt: standard-cell density in grey, the six buffer macros (red) in two columns
 in the west half, the eight stride (blue) and four context (orange) predictor macros in the east half, and the
 pins of the west and north edges coloured by interface.
 
@@ -18,46 +18,47 @@ the flow and what a block supplies to it in [doc/flow.rst](doc/flow.rst), and th
 [doc/design_review.rst](doc/design_review.rst).
 
 Release 1.1 gives back power and area that the closure of release 1.0 spent, at the same outline, pins, pin
-order, macro placement, clocks, budgets and function. Its figures come from run 34, `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit 8ba4107 in an empty build folder
-([runs/r34_signoff.rst](runs/r34_signoff.rst)). The release run of 1.1, `make release` on one clean checkout
-against that record, has not been made yet. Those of 1.0 come from run 17, `make release` of commit 55d6fe4
+order, macro placement, clocks, budgets and function. Its figures come from run 38, `make release` on a clean
+checkout of commit 148f2d5 in an empty build folder ([runs/r38_release.rst](runs/r38_release.rst)), which found
+again the figures of run 37, `make signoff SIGNOFF_ARGS=--record` of the same layout (commit b14edab,
+[runs/r37_signoff.rst](runs/r37_signoff.rst)). Those of 1.0 come from run 17, `make release` of commit 55d6fe4
 ([runs/r17_release.rst](runs/r17_release.rst)). Every figure is the sign-off command's unless the row says
 otherwise.
 
-| Target | Specification or goal | 1.0, run 17 (55d6fe4) | 1.1, run 34 (8ba4107) |
+| Target | Specification or goal | 1.0, run 17 (55d6fe4) | 1.1, run 38 (148f2d5) |
 |---|---|---|---|
-| Power on the workload, TT | at most 61.5 mW (1.1 goal) | 64.92 mW | 61.41 mW |
-| Cell area | at most 15,000 um2 (1.1 goal) | 15,661 um2 | 14,805 um2 |
-| Placed standard cells | at most 102,000 (1.1 goal); about 80,000 estimated | 109,060 | 93,180 |
-| Hold buffers in the final layout | | 3,297 | 5,423 (own count) |
-| Core clock, SS 0.63 V 100 C, `func` | 909 ps, at least +45 ps kept (1.1 goal) | +57.2 ps, TNS 0 | +76.1 ps, TNS 0 |
-| Scan shift, `shift` | 10 ns | +501.2 ps at SS | +392.4 ps at SS |
-| Hold, both modes | met at SS and FF, at least +7 ps at FF (1.1 goal) | +16.8 ps SS, +7.4 ps FF | +21.0 ps SS; +12.6 ps (`func`) and +10.1 ps (`shift`) at FF |
+| Power on the workload, TT | at most 61.5 mW (1.1 goal) | 64.92 mW | 61.34 mW |
+| Cell area | at most 15,000 um2 (1.1 goal) | 15,661 um2 | 14,647 um2 |
+| Placed standard cells | at most 102,000 (1.1 goal); about 80,000 estimated | 109,060 | 90,485 |
+| Hold buffers in the final layout | | 3,297 | 2,730 (own count, run 37) |
+| Core clock, SS 0.63 V 100 C, `func` | 909 ps, at least +45 ps kept (1.1 goal) | +57.2 ps, TNS 0 | +78.0 ps, TNS 0 |
+| Scan shift, `shift` | 10 ns | +501.2 ps at SS | +391.4 ps at SS |
+| Hold, both modes | met at SS and FF, at least +7 ps at FF (1.1 goal) | +16.8 ps SS, +7.4 ps FF | +13.9 ps SS, +9.2 ps FF, both modes |
 | Setup / hold uncertainty | 25 / 8 ps | in both SDC files | in both SDC files |
-| Port registers against the mean arrival | within 5% of the period (45.5 ps) | 18.3 ps | 32.8 ps |
-| Clock slew at the register pins, TT | at most 60 ps (sign-off) | 43.9 ps | 42.1 ps |
+| Port registers against the mean arrival | within 5% of the period (45.5 ps) | 18.3 ps | 26.9 ps |
+| Clock slew at the register pins, TT | at most 60 ps (sign-off) | 43.9 ps | 36.2 ps |
 | Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um | the same |
 | Starting utilization | 62% at RTL freeze | 62.6% | 59.9% at the frozen outline (own check) |
-| SLVT share | at most 32% of cells | 7.9% of the final cells | 6.3% of the final cells |
+| SLVT share | at most 32% of cells | 7.9% of the final cells | 6.5% of the final cells (own check) |
 | Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 | 4, 2, 3 |
 | Static IR drop | 3% per rail | VDD 0.76%, VSS 1.62% (estimate) | VDD 0.87%, VSS 1.53% (estimate) |
 | SRAM power for analysis | 31.2 mW | 31.24 mW (estimate) | 31.24 mW (estimate) |
-| Layer RC against extraction | within 5% per layer | within 4.5% | within 1.6% (own check) |
-| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 99.7% | 98.8% (own check) |
-| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 193.7 ps | placement 130 / 91.2 ps (own check, endpoints that end within 15% of the period) |
+| Layer RC against extraction | within 5% per layer | within 4.5% | within 2.8% (own check) |
+| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 99.7% | 99.5% (own check) |
+| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 193.7 ps | placement 130 / 89.4 ps (own check, endpoints that end within 15% of the period) |
 | Detailed route | no router violation | 0 | 0 |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
-| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS**, 29 passed, release bars | **SIGNOFF PASS**, 28 passed, with `--record`; release run not yet made |
+| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS**, 29 passed, release bars | **SIGNOFF PASS**, 29 passed, release bars |
 
 ## Status
 
-Release 1.0 at commit 55d6fe4 (run 17) is what the chip integrates. The 1.1 layout is signed off: run 34
-rebuilt the block from an empty build folder, every own check passed, and the sign-off command, run against the
-locked limits and the goals of 1.1 with `--record`, gave `SIGNOFF PASS rfp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Nothing stands in
-[signoff/pending](signoff/pending). The release run of 1.1, `make release` on one clean checkout of the commit that
-carries run 34's record, and the correlation record taken from it are still to be made, so 1.1 is not released.
-Run 31 had failed the clock check and run 33 the hold goal in `shift` at FF (records of runs 31 and 33).
+Release 1.1 is commit 148f2d5. Run 38, `make release` on a clean checkout of it in an empty build folder,
+rebuilt the block, passed every own check and gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` with the release bars, the goals of 1.1 and the record check against run 37's
+`runs/signoff.csv`. Nothing stands in [signoff/pending](signoff/pending). Release 1.1 replaces release 1.0
+(commit 55d6fe4, run 17) at the same outline, pins and budgets. On the way, run 31 failed the clock check, runs
+33 and 36 the hold goal in `shift` at FF, and run 35, the release run of the run 34 layout, passed, but that
+layout kept 5,423 hold-repair cells and was replaced (records of runs 31 to 38).
 
 Signed off: function on the RTL and on the synthesized and final netlists (bench, coverage, mutants,
 equivalence), clock-domain crossings, setup and hold in `func` and `shift` at SS and FF on extracted wires with
@@ -66,23 +67,22 @@ routing, the supply grid and its static drop, DRC and LVS as far as the kit's de
 freeze, and the goals of 1.1 on power, cell area, placed cells, setup at SS and hold at FF. The own checks add the
 scan shift through all 16 chains, the four-state run from reset, the clock-gate enables, the LQ-record rows between
 their D1 and D4 writes, the floorplan and pin-order rules, the Vt share, the layer RC against extraction, the
-global-route slack correlation and the stage margins (tables of run 34 in
-[runs/r34_correlation.rst](runs/r34_correlation.rst)).
+global-route slack correlation and the stage margins (tables of the release run 38 in
+[runs/r38_correlation.rst](runs/r38_correlation.rst)).
 
 Estimates: the register files have a typical-only Liberty view, so their timing with its 10% derate, the power
 (31.24 mW are the register files, as the specification states for analysis) and the static drop rest on that
 model. The register files are empty cells in the GDS and black boxes to DRC and LVS. The power on the workload
-leaves 0.09 mW to the 61.5 mW goal, and comes from a run without cell delays, so glitch power is left
+leaves 0.16 mW to the 61.5 mW goal, and comes from a run without cell delays, so glitch power is left
 out.
 
 Open weaknesses, none of them a miss of a limit or a goal: the placement margin is 130 ps, where a model that
 saw everything would need about 60; the enables of the design's own clock gates, behind which the gates of
 synthesis sit, still lose 85 to 113 ps from placement to routing, since placement plans them 110 ps ahead where
 the tree puts them up to about 210 ps ahead. The stage drift counts only the endpoints that end within 15% of the
-period. Hold buffers rise from 3,297 to 5,423: the tree stage needs fewer at the scan links and input port
-registers, but the routed repair keeps 17 ps of hold margin, set after run 33, because the `clk_reg` root delay is
-set against the tree stage's mean arrival, 30 ps above the final one, which the register port's inputs feel in
-`shift`; setting it against the final mean would let the margin return to 10 ps. The block places 93,180 cells against the
+period. Hold at FF is 9.2 ps in both modes, 2.2 ps over the goal and 0.8 ps under the routed repair's
+10 ps margin. The `clk_reg` root delay is aimed at the core clock's routed mean with a lag of 16.8 ps that run 34
+measured, which a changed tree would have to measure again. The block places 90,485 cells against the
 estimate of about 80,000 at the smallest `ENTRIES` that keeps the workload's predictions (run 3 record).
 
 The sign-off mutant check catches 29 of 30 mutants and 18 of 20 in control logic. Survivors 92 and 95 only open
@@ -102,6 +102,9 @@ broken down against the 1.0 layout ([runs/r18_breakdown.rst](runs/r18_breakdown.
   cell as their port buffer. The placement margin falls from 215 to 130 ps.
 - The placer keeps none of its own repair buffers, and the tied pins of each macro share one tie cell.
 - The scan chains are walked by the early and late clocks of their flops.
+- The `clk_reg` root delay is aimed at the core clock's mean arrival as routed, at the fast corner, and the routed
+  repair reads the constraints after the extraction, so that the port budgets count from the register that
+  sign-off takes. Its hold margin stays at 10 ps, and the hold-repair cells fall from 5,423 (run 34) to 2,730.
 
 Rebuilding 1.0: `git checkout 55d6fe4` and `make finish views` rebuild the layout and views of release 1.0 in an
 empty build folder; this was not run again after run 17. Its sign-off record is `runs/signoff.csv` of that commit; the sign-off
@@ -118,7 +121,7 @@ make layer-rc-write margins-write FIT_SOURCE=...      # write the block's layer 
 make risk-paths                                       # worst setup path of each risk class, final layout
 make views views-sdc-check                            # hand-off views: LEF, Liberty, SPEF, SDC, netlist, GDS
 make floorplan-picture image-route                    # small floorplan picture, routed picture
-make ir-map IR_MAP=runs/r33_ir                        # drop maps of the last sign-off run
+make ir-map IR_MAP=runs/r37_ir                        # drop maps of the last sign-off run
 make power-breakdown                                  # power and area by kind of cell, last sign-off run
 make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock gates and LQ record
 make model                                            # Murphi models of the entry protocol (outside CI)

@@ -278,6 +278,14 @@ and lane 1 the next. A bank with the only candidate takes the lowest free
 slot, on lane 1 as well. ``probe_slot``, ``probe_addr`` and ``probe_tag``
 mean something only with ``probe_valid``.
 
+From release 1.2, CTRL bit 3 selects single-probe mode, in which at most one
+probe is at the pins in a cycle. When both banks have a candidate and at least
+one slot is free, the banks take the lowest free slot in turn, as with one
+free slot, and the turn flips. A bank with the only candidate still takes the
+lowest free slot. A write of the bit whose access edge ends cycle t governs the
+probes at the pins from cycle t+2 on, which are those that the free-slot bits
+of cycle t offer slots for. The turn is not reset by the write.
+
 Bank conflicts
 --------------
 
@@ -357,7 +365,8 @@ to read-only registers are ignored. Reset values apply at the core reset.
 ====  ===========  ======  ===========  ============================================================
 Addr  Name         Access  Reset        Fields
 ====  ===========  ======  ===========  ============================================================
-0x00  CTRL         RW      0x7          [0] prefetch enable, [1] stride enable, [2] context enable
+0x00  CTRL         RW      0x7          [0] prefetch enable, [1] stride enable, [2] context enable,
+                                        [3] single-probe mode (from release 1.2, reads 0 in 1.1)
 0x01  THRESH       RW      0x0302       [1:0] stride confidence threshold, [9:8] context confidence
                                         threshold
 0x02  STATUS       RO      none         [0] sweep in progress

@@ -300,6 +300,25 @@ numbered 0 to 2.
 - With a candidate in one bank only, that bank takes the lowest free slot.
 - With no free slot, nothing issues.
 
+CTRL bit 3 selects single-probe mode, which leaves the slots that a second
+probe would take to demand loads. While the bit is set, a cycle with
+candidates in both banks and at least one free slot is handled as the case of
+one free slot: the turn bit chooses the bank, that bank takes the lowest free
+slot, and the turn bit flips. At most one probe then issues in a cycle, and
+the banks issue in turn while both have candidates. A candidate in one bank
+only takes the lowest free slot as before. Staging, the turn bit's reset and
+the other rules do not change.
+
+S1 reads the bit from CTRL directly. A write loads CTRL at its access edge
+(*Crossing*), and the bit first acts on S1 in the cycle that begins at that
+edge, whose free-slot bits were captured at it. The turn bit and the staged
+candidates keep their values when the bit changes. If the bit is set while
+both banks hold candidates and two or more slots are free, the first S1 under
+the new value issues only the bank that the turn bit names, in the lowest free
+slot, and flips the turn bit. If it is cleared in that situation, both banks
+issue in that S1, lane 0 in the lowest free slot and lane 1 in the next, and
+the turn bit keeps its value.
+
 The probe registers are loaded at the edge ending S1, and the entry becomes
 PROBED at the same edge. ``probe_slot``, ``probe_addr`` and ``probe_tag`` are
 loaded in every cycle and mean something only with ``probe_valid``, which can
@@ -560,7 +579,9 @@ Registers
 
 - CTRL bit 0 enables prefetch. With it clear no lane predicts, and entries
   already allocated still probe, fill and complete. Bits 1 and 2 enable the
-  stride and the context prediction.
+  stride and the context prediction. Bit 3 selects single-probe mode (*Probe*)
+  and is clear after the core reset, so CTRL resets to 0x7. The bit exists
+  from release 1.2. In release 1.1 it reads 0 and a write to it is ignored.
 - THRESH holds the confidence threshold of each predictor. A prediction is
   usable when its confidence is at least the threshold.
 - STATUS bit 0 is the sweep flag at the access edge. CONFIG returns

@@ -17,6 +17,7 @@ STAMPS = $(B)/stamps
 LOGS = $(B)/logs
 
 include tools/tools.mk
+include eco/eco.mk
 
 # environment of every stage script
 export DESIGN THREADS ENTRIES FLOW_HOME PLATFORM_DIR

@@ -29,3 +29,6 @@ export ROUTE_REPAIR_HOOK = tools/hooks/route_repair.tcl
 
 # wire estimates from the extraction rules, sourced by flow/common.tcl
 export ESTIMATE_HOOK = tools/hooks/estimate.tcl
+
+# comparison of the frozen and the patched netlist, sourced by flow/eco/patch.tcl
+export ECO_NETLIST_HOOK = tools/hooks/eco_netlist.tcl

@@ -4,7 +4,7 @@
 # files): for rfp, one on every clock gate, so that a gate that opens in a cycle other than the ones the
 # specification states fails the run, and one on the LQ record, so that a row whose context low bits or confidence
 # are not zero between its D1 and D4 writes fails it. SIMULATE, MODELS and GATE_MONITOR come from make; the bench
-# and its runs are read from design.json.
+# and its runs are read from design.json, or from the description that DESIGN_JSON_BENCH names.
 set -uo pipefail
 
 work=$1
@@ -14,15 +14,16 @@ if [ -z "$monitor" ]; then
   echo "GATE FAIL GATE_MONITOR names no monitor"
   exit 1
 fi
-bench_top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])") || {
-  echo "GATE FAIL the bench top cannot be read from design.json"; exit 1; }
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") || {
-  echo "GATE FAIL the first clock's period cannot be read from design.json"; exit 1; }
-bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") || {
-  echo "GATE FAIL the bench files cannot be read from design.json"; exit 1; }
-mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+design=${DESIGN_JSON_BENCH:-design.json}
+bench_top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])") || {
+  echo "GATE FAIL the bench top cannot be read from $design"; exit 1; }
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])") || {
+  echo "GATE FAIL the first clock's period cannot be read from $design"; exit 1; }
+bench_files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))") || {
+  echo "GATE FAIL the bench files cannot be read from $design"; exit 1; }
+mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "GATE FAIL design.json lists no bench runs"
+  echo "GATE FAIL $design lists no bench runs"
   exit 1
 fi
 for file in $monitor $bench_files "$@" $MODELS; do

@@ -9,7 +9,8 @@ review of the corrected plan, and R17 was found in the RTL by the testbench's
 random run with seed 2. R18 to R21 come from the clocking and the flow of
 release 1.1, whose synthesis puts clock gates on register enables; R19 to R21
 from a separate review of the 1.1 changes, and R22 from the sign-off of run
-36. Every fix is built in the RTL or stated in the
+36. R23 to R26 come from a review of release 1.2's single-probe mode (CTRL
+bit 3) against the requirements and the changed specification. Every fix is built in the RTL or stated in the
 interface rules. The last column says which test or run covers each case
 and its result. The testbench runs named there are the twelve runs of the
 sign-off command's bench check, which passed in run 13, the whole sign-off
@@ -295,3 +296,48 @@ states and the pipeline model 72,706, with no error.
        both modes.
      - Sign-off of run 37: hold at FF +9.2 ps in both modes, and the
        register port's inputs no longer among the worst paths.
+   * - R23
+     - minor
+     - A CTRL write whose access edge ends a cycle with a one-slot contest
+       flips the turn bit at that edge, so the first S1 in single-probe mode
+       issues bank 1, where "the turn bit keeps its value" predicts bank 0. A
+       staged entry killed by an invalidate at the access edge is no longer a
+       candidate, so bank 1 issues alone without a flip, where "both banks
+       hold candidates" predicts a contest.
+     - The specification says that the write loads neither the turn bit nor
+       the stages, which the cycle ending at the access edge updates by its
+       own rules, and that the first S1 under the new value applies the new
+       rule to the candidates valid in it.
+     - Bench run ``registers`` of the ECO's patched bench: the bit set and
+       cleared in the seven S1 situations, checked at the stated cycle. The
+       two cases above are not directed cases, and the random runs, which
+       write bit 3 during traffic, do not follow the turn bit.
+   * - R24
+     - minor
+     - With CTRL = 0xF the workload probes at most once a cycle, so the
+       unconditional "two probes a cycle" and the sizing of the entries for
+       the steady loop do not hold.
+     - Throughput is stated with bit 3 clear, its reset value, and the
+       limitations name the replays and drops of single-probe mode.
+     - Bench run ``workload`` with the bit clear (4, 2 and 3 a cycle) and run
+       ``one_lane``'s second workload with the bit set
+       (``FIGURE single_probe_probes_per_cycle``, 1.0).
+   * - R25
+     - minor
+     - "Leaves the slots to demand loads" contradicts the cache's rule that
+       every offered slot accepts a probe: a cache that gives offered slots
+       to demand loads on a software copy of the mode collides with a second
+       probe when the bit is cleared.
+     - The purpose clause is replaced, and the interface document states
+       that the cache's rules hold unchanged in both modes.
+     - None in the unit's bench, since the rule binds the cache.
+   * - R26
+     - serious
+     - Release 1.1 ignores writes to CTRL's unused bits, so software that
+       writes 0xFFFFFFFF to CTRL selects single-probe mode on 1.2 without a
+       sign at the ports.
+     - The interface document marks unused bits reserved and written as 0,
+       and the specification says that software written for 1.1 must write
+       bit 3 as 0.
+     - Bench run ``registers``: CTRL reads 0xF after a write of all ones.
+

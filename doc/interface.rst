@@ -279,12 +279,16 @@ slot, on lane 1 as well. ``probe_slot``, ``probe_addr`` and ``probe_tag``
 mean something only with ``probe_valid``.
 
 From release 1.2, CTRL bit 3 selects single-probe mode, in which at most one
-probe is at the pins in a cycle. When both banks have a candidate and at least
-one slot is free, the banks take the lowest free slot in turn, as with one
+probe is at the pins in a cycle. When both banks have a staged candidate (see
+the specification, *Probe*) and at least one slot is free, the banks take the lowest free slot in turn, as with one
 free slot, and the turn flips. A bank with the only candidate still takes the
 lowest free slot. A write of the bit whose access edge ends cycle t governs the
 probes at the pins from cycle t+2 on, which are those that the free-slot bits
-of cycle t offer slots for. The turn is not reset by the write.
+of cycle t offer slots for. The turn is not reset by the write. The rules for
+the neighbor below hold unchanged in both modes: the cache must still accept a
+probe in every slot that it offers, so it cannot give an offered slot to a
+demand load because the mode is set. A cache that wants fewer probes offers
+fewer slots.
 
 Bank conflicts
 --------------
@@ -385,7 +389,10 @@ Addr  Name         Access  Reset        Fields
 ====  ===========  ======  ===========  ============================================================
 
 Counters are 32 bits wide, wrap, and are not cleared by a read. The unused
-bits of the other registers read 0 and are ignored on a write.
+bits of the other registers read 0 and are ignored on a write. They are
+reserved and must be written as 0, because a later release may give them a
+function, as release 1.2 does to CTRL bit 3: software written for 1.1 that
+writes ones to the unused bits of CTRL selects single-probe mode on 1.2.
 
 Resets at the ports
 ===================

@@ -30,10 +30,10 @@ AGU address also trains both predictors. Store and snoop invalidates kill
 entries whose line they may hold.
 
 In the steady state the unit sustains four lookups, two probes and three
-completions a cycle. The testbench's workload run measures each over its
-steady-state window and prints ``FIGURE lookups_per_cycle``,
-``FIGURE probes_per_cycle`` and ``FIGURE completions_per_cycle``, which must be
-at least 4, 2 and 3.
+completions a cycle, with CTRL bit 3 clear as it is after reset. The
+testbench's workload run measures each over its steady-state window and prints
+``FIGURE lookups_per_cycle``, ``FIGURE probes_per_cycle`` and
+``FIGURE completions_per_cycle``, which must be at least 4, 2 and 3.
 
 Addresses and numbering
 -----------------------
@@ -300,8 +300,8 @@ numbered 0 to 2.
 - With a candidate in one bank only, that bank takes the lowest free slot.
 - With no free slot, nothing issues.
 
-CTRL bit 3 selects single-probe mode, which leaves the slots that a second
-probe would take to demand loads. While the bit is set, a cycle with
+CTRL bit 3 selects single-probe mode, which limits probes, and so fills, to
+one a cycle. While the bit is set, a cycle with
 candidates in both banks and at least one free slot is handled as the case of
 one free slot: the turn bit chooses the bank, that bank takes the lowest free
 slot, and the turn bit flips. At most one probe then issues in a cycle, and
@@ -311,13 +311,21 @@ the other rules do not change.
 
 S1 reads the bit from CTRL directly. A write loads CTRL at its access edge
 (*Crossing*), and the bit first acts on S1 in the cycle that begins at that
-edge, whose free-slot bits were captured at it. The turn bit and the staged
-candidates keep their values when the bit changes. If the bit is set while
-both banks hold candidates and two or more slots are free, the first S1 under
-the new value issues only the bank that the turn bit names, in the lowest free
-slot, and flips the turn bit. If it is cleared in that situation, both banks
-issue in that S1, lane 0 in the lowest free slot and lane 1 in the next, and
-the turn bit keeps its value.
+edge, whose free-slot bits were captured at it. The write loads neither the
+turn bit nor the staged candidates. At the access edge they are updated by the
+rules of the cycle that the edge ends, so a contest in that cycle flips the
+turn bit and a staged entry that stops being WAIT there is no longer a valid
+candidate. The first S1 under the new value applies the new rule to the
+candidates that are valid in it and to the turn bit as it stands. If both
+banks have valid candidates and two or more slots are free in that S1, setting
+the bit issues only the bank that the turn bit names, in the lowest free slot,
+and flips the turn bit, and clearing it issues both banks, lane 0 in the
+lowest free slot and lane 1 in the next, with the turn bit unchanged.
+
+With the bit set, at most one probe issues a cycle, so a workload that
+allocates two entries a cycle leaves some of them WAIT until their AGU address
+frees them, and those loads replay. The cache's rules do not change with the
+mode (*Probe and fill* in the interface document).
 
 The probe registers are loaded at the edge ending S1, and the entry becomes
 PROBED at the same edge. ``probe_slot``, ``probe_addr`` and ``probe_tag`` are
@@ -581,7 +589,8 @@ Registers
   already allocated still probe, fill and complete. Bits 1 and 2 enable the
   stride and the context prediction. Bit 3 selects single-probe mode (*Probe*)
   and is clear after the core reset, so CTRL resets to 0x7. The bit exists
-  from release 1.2. In release 1.1 it reads 0 and a write to it is ignored.
+  from release 1.2. In release 1.1 it reads 0 and a write to it is ignored,
+  so software written for 1.1 must write it as 0 to keep the 1.1 behavior.
 - THRESH holds the confidence threshold of each predictor. A prediction is
   usable when its confidence is at least the threshold.
 - STATUS bit 0 is the sweep flag at the access edge. CONFIG returns
@@ -769,6 +778,10 @@ This version has the following known weaknesses:
   eight instances.
 - ``a_fill_state`` also fails on a fill that answers a probe sent before a
   core reset, which the interface allows.
+- In single-probe mode the probe rate is at most one a cycle, and the staging
+  rule still takes the lowest-numbered WAIT entry of each bank, so under a
+  sustained two allocations a cycle the higher-numbered entries wait longest,
+  more loads replay and more predictions are dropped.
 
 Floorplan
 =========

@@ -41,12 +41,14 @@ proc check {netlist work_dir} {
   set tech_dir $::env(TECH_DIR)
   set stages [file join $::env(BUILD) $::env(DESIGN) synth_stages]
   source $::env(BLOCK_SETTINGS)
-  foreach path [list design.json $netlist $stages $tech_dir/slow_libs.txt $tech_dir/tap_cells.txt $tech_dir/fill_cells.txt] {
+  # the design description names the RTL; an ECO gives its patched copy's
+  set description [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+  foreach path [list $description $netlist $stages $tech_dir/slow_libs.txt $tech_dir/tap_cells.txt $tech_dir/fill_cells.txt] {
     if {![file exists $path]} {
       fail "$path is missing"
     }
   }
-  set design [json::json2dict [read_file design.json]]
+  set design [json::json2dict [read_file $description]]
   set top [dict get $design top]
   set sources [dict get $design files]
   set clocks [lmap clock [dict get $design clocks] {dict get $clock port}]

@@ -396,9 +396,14 @@ ci:
 	$(MAKE) check-route check-route-bad
 	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(B)/6_final.v
 	$(MAKE) equiv equiv-bad EQUIV_STAGE=6_final
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench
+	$(MAKE) eco
+	$(MAKE) eco-check-route eco-scan-sim eco-equiv
 
-# whole sign-off from a clean build: every own check runs, then the sign-off command; an own check that fails
-# must stand in signoff/pending under its target's name. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# whole sign-off from a clean build: every own check runs, then the sign-off command, first on the block and
+# then on the ECO that eco/eco.mk builds on its routed database; an own check that fails must stand in
+# signoff/pending under its target's name. SIGNOFF_ARGS=--record renews runs/signoff.csv for both.
 OWN_CHECKS = check xprop-sim xprop-sim-bad gate-enable-sim gate-enable-sim-bad monitor-sim-bad check-route check-route-bad power-sources \
   layer-rc layer-rc-bad slack-correlation slack-correlation-bad stage-drift stage-drift-bad risk-paths risk-paths-bad \
   scan-sim scan-sim-bad equiv views-sdc-check views-sdc-check-bad
@@ -409,6 +414,11 @@ signoff: finish views
 	  $(MAKE) $$target SCAN_NETLIST=$(B)/6_final.v EQUIV_STAGE=6_final || failed="$$failed $$target"; \
 	done; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) eco eco-views || failed="$$failed eco"; \
+	for target in $(ECO_CHECKS); do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_ARGS) || failed="$$failed signoff-$(ECO)"; \
 	status=0; \
 	for target in $$failed; do \
 	  if grep -q "^$$target " signoff/pending; then echo "make signoff: $$target failed, pending"; \

@@ -330,6 +330,79 @@ came from, which ``FIT_SOURCE`` gives to ``make layer-rc-write`` and ``make marg
 The bad cases ``layer-rc-bad``, ``slack-correlation-bad`` and ``stage-drift-bad`` must fail on a scaled layer, on
 estimates without the extraction rules and on zero margins.
 
+Functional ECOs
+===============
+
+A late functional change to a released layout is made as an ECO on that layout's routed database. The release's
+RTL, bench, constraints and flow scripts stay as they are, so that make still rebuilds the release, and the change
+is a set of files under ``eco/NAME/``, which ``ECO=NAME`` selects (``eco1`` by default):
+
+======================  ==========================================================================
+File                    Contents
+======================  ==========================================================================
+``rtl.patch``           the RTL change, against ``rtl/``, for ``patch -p1`` from the folder above it
+``tb.patch``            the bench change, against ``tb/``, in the same form
+``mutants.txt``         hand mutants of the changed lines: a name, a file and a sed expression each
+======================  ==========================================================================
+
+The ECO has its own sign-off configuration, ``signoff/<design>_NAME.toml``, which includes a copy of the block's
+limits under its own name, reads the patched sources through the design description that ``make eco-src``
+writes, and holds a ``[frozen]`` table that starts from the release's ``6_final.def``, with its own goals. Its
+``files.synth`` is the synthesized patched RTL, so that the equivalence check proves the ECO's netlist against it.
+
+=======  ========================  ================================  ============================  ============
+Stage    Script                    Reads                             Writes in ``build/NAME/``     Target
+=======  ========================  ================================  ============================  ============
+src      ``eco/eco.mk``            ``rtl/``, ``tb/``, the patches    ``src/``, with its            ``eco-src``
+                                                                     ``design.json``
+synth    ``tools/synth.tcl``       ``src/rtl``, the release's        ``<design>/1_synth.v``        ``eco-synth``
+                                   ``tech/``
+patch    ``flow/eco/patch.tcl``    the release's ``1_synth.v`` and   ``<design>/eco_patch.txt``    ``eco-patch``
+                                   the patched one
+apply    ``flow/eco/apply.tcl``    the release's ``6_final.odb``,    ``6_eco_patch.odb``,          ``eco``
+                                   the patch, the release's chains   ``6_final.odb``, ``.def``,
+                                                                     ``.v``, ``eco_timing.txt``,
+                                                                     ``eco_cells.txt``,
+                                                                     ``scan_chains.txt``
+gds,     as the block's            ``6_final.def``                   ``6_final.gds``, ``views/``   ``eco``,
+views                                                                                              ``eco-views``
+=======  ========================  ================================  ============================  ============
+
+The patch stage loads the release's synthesized netlist and has it take on the logic of the patched one through
+the comparison hook (``ECO_NETLIST_HOOK``, tools document), which keeps every cell that still serves. It writes
+the difference: cells removed, cells added with their connections, pins of kept cells that change nets, the driver
+of every net of the release that the patch reads or drives, and the fan-in of those nets up to six gates deep.
+
+The apply stage finds each of those nets in the layout by its driver's pin, whatever the repairs named it, and
+adds a copy of a driver from the fan-in where a repair took the driver away. A new register becomes the scan
+flop of its drive, takes the clock leaf and scan enable of its neighbour (the register of the release with the
+nearest name on the same clock), and joins the neighbour's chain just ahead of it. The fill cells are taken out,
+every cell of the release is locked in place, and the new cells are placed from the middle of the pins they
+connect to into the nearest free sites. The wires of every net whose pins changed are removed and those nets are
+routed again, first globally and then in detail. The routed result is extracted and repaired with every cell of
+the release held unchanged: the setup repair can size the new cells, rebuild their logic and buffer nets, and the
+hold repair works on the touched nets alone, so the release's own paths stay as signed off. A second incremental
+route follows when the repair changed anything. Each fill cell that no new cell covers is put back with its name
+and place, and the remaining gaps are filled.
+
+``reports/eco_timing.txt`` gives the slack of every scene after the patch and after the repair, the router,
+antenna and unrouted counts in the form that ``make check-route`` reads, and the worst paths through the new
+cells. ``reports/eco_cells.txt`` lists the cells added, removed and moved, the cells swept as dead, and the
+nets routed again.
+
+``make eco-checks`` runs the block's own checks on the ECO: the floorplan, pin-order and route checks on its
+database, the scan shift through the updated chains, the four-state run, the clock-gate and LQ-record monitors
+with the patched bench, their bad cases, the equivalence of the ECO's netlist with the patched RTL, the risk
+paths, and the hand mutants (``make eco-mutants``), which ``make eco-mutants-bad`` shows failing on a change
+that no run can see. ``make signoff`` builds the release, then the ECO, and runs the own checks and the sign-off
+command on both.
+
+A new ECO of this block, or an ECO of another block, writes its two patches and its mutant list, copies the
+sign-off configuration under its own name with the locked limits, names in ``[frozen] except`` the new registers
+(new sinks of the clock tree) and any removed cell, and runs ``make eco eco-checks ECO=NAME``. Where the repair
+cannot meet the goals with the release held, the patch's logic is what limits it: the comparison puts the change
+where the netlists first differ, which may lie on a late path.
+
 Assumptions of the scripts
 ==========================
 

@@ -1214,3 +1214,22 @@ those that synthesis adds as well, so that shift clocks every register. The ``cl
 chain behind a lock-up latch, the only place where a chain crosses domains. No
 chain ends on the first stage of a synchronizer. ``scan_out`` is held low
 outside ``shift``.
+
+Releases and ECOs
+=================
+
+Release 1.2 is release 1.1 with ECO 1, which adds CTRL bit 3 and single-probe
+mode (*Probe*, *Registers*). An ECO changes a released layout in place. The
+release's RTL, bench, constraints and flow stay as they are, so that the
+release can still be rebuilt, and the change is a patch of the RTL and of the
+bench that the flow applies to a copy (the flow manual, Functional ECOs).
+
+ECO 1 keeps the ports, pin shapes, pin order, outline, the place of every cell
+of release 1.1 and its clock tree. Its new CTRL flop is a new sink of the leaf
+clock net of CTRL bit 2 and sits in bit 2's scan chain just ahead of it, so
+that chain has one flop more and the chains stay balanced to within one flop.
+ECO 1 must add at most 200 cells, route at most 1,000 nets again, and keep
+every goal of release 1.1: at most 61.5 mW on the workload, 15,000
+um\ :sup:`2` of cell area and 102,000 placed cells, at least +45 ps of setup
+slack at SS in ``func`` and +7 ps of hold slack at FF in both modes.
+

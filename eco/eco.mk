@@ -95,13 +95,11 @@ $(ECO_STAMPS)/views.ok: $(ECO_STAMPS)/views.in
 	done
 	touch $@
 
-# own checks on the ECO, as on the block: each runs the block's target on the ECO's files
+# own checks on the ECO, as on the block, on the ECO's netlist, database and patched sources
 ECO_SIM_DIR = $(EB)/sim
-ECO_OVERRIDES = RTL="$(ECO_RTL)" DESIGN_JSON_BENCH=$(ECO_DESIGN_JSON) SIM_DIR=$(ECO_SIM_DIR) \
-  SCAN_NETLIST=$(EB)/6_final.v SCAN_CHAINS=$(EB)/reports/scan_chains.txt \
-  GATE_MONITOR="$(addprefix $(ECO_SRC)/,$(GATE_MONITOR))" \
-  XPROP_BAD_FILE=$(ECO_SRC)/$(XPROP_BAD_FILE) GATE_BAD_FILE=$(ECO_SRC)/$(GATE_BAD_FILE) \
-  MONITOR_BAD_FILE=$(ECO_SRC)/$(MONITOR_BAD_FILE)
+ECO_SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)" SCAN_BENCH=$(SCAN_BENCH) XPROP_BENCH=$(XPROP_BENCH) \
+  GATE_MONITOR="$(addprefix $(ECO_SRC)/,$(GATE_MONITOR))" DESIGN_JSON_BENCH=$(ECO_DESIGN_JSON)
+ECO_PKG = $(filter %_pkg.sv,$(ECO_RTL))
 ECO_CHECKS = eco-check-floorplan eco-check-route eco-scan-sim eco-scan-sim-bad eco-xprop-sim eco-xprop-sim-bad \
   eco-gate-enable-sim eco-gate-enable-sim-bad eco-monitor-sim-bad eco-equiv eco-risk-paths eco-mutants eco-mutants-bad
 
@@ -116,12 +114,52 @@ eco-check-route: $(ECO_STAMPS)/apply.ok
 	tclsh scripts/check_route.tcl $(EB)/reports/eco_timing.txt signoff/pending
 	tclsh scripts/check_vt.tcl $(EB)/6_final.def $(SLVT_LIMIT_PCT)
 
-eco-scan-sim eco-scan-sim-bad eco-xprop-sim eco-xprop-sim-bad eco-gate-enable-sim eco-gate-enable-sim-bad \
-eco-monitor-sim-bad: eco-%: $(ECO_STAMPS)/apply.ok
-	$(MAKE) $* $(ECO_OVERRIDES)
+eco-scan-sim: $(ECO_STAMPS)/apply.ok
+	$(ECO_SIM_ENV) scripts/scan_sim.sh $(EB)/6_final.v $(EB)/reports/scan_chains.txt $(ECO_SIM_DIR)/scan
+
+eco-scan-sim-bad: $(ECO_STAMPS)/apply.ok
+	@mkdir -p $(ECO_SIM_DIR)/scan_bad
+	python3 tests/scan/break_chain.py $(EB)/6_final.v $(EB)/reports/scan_chains.txt $(ECO_SIM_DIR)/scan_bad/netlist.v
+	! $(ECO_SIM_ENV) scripts/scan_sim.sh $(ECO_SIM_DIR)/scan_bad/netlist.v $(EB)/reports/scan_chains.txt $(ECO_SIM_DIR)/scan_bad
+	@echo "eco-scan-sim-bad: PASS, the broken chain was caught"
+
+eco-xprop-sim: $(ECO_STAMPS)/src.ok
+	$(ECO_SIM_ENV) scripts/xprop_sim.sh $(ECO_SIM_DIR)/xprop ENTRIES=$(ENTRIES) $(ECO_PKG) $(filter-out $(ECO_PKG),$(ECO_RTL))
+
+ECO_XPROP_BAD = $(ECO_SIM_DIR)/xprop_bad/$(notdir $(XPROP_BAD_FILE))
+eco-xprop-sim-bad: $(ECO_STAMPS)/src.ok
+	@mkdir -p $(ECO_SIM_DIR)/xprop_bad
+	sed '$(XPROP_BAD_EDIT)' $(ECO_SRC)/$(XPROP_BAD_FILE) > $(ECO_XPROP_BAD)
+	! cmp -s $(ECO_SRC)/$(XPROP_BAD_FILE) $(ECO_XPROP_BAD)
+	! $(ECO_SIM_ENV) scripts/xprop_sim.sh $(ECO_SIM_DIR)/xprop_bad ENTRIES=$(ENTRIES) $(ECO_PKG) \
+	  $(filter-out $(ECO_PKG) $(ECO_SRC)/$(XPROP_BAD_FILE),$(ECO_RTL)) $(ECO_XPROP_BAD)
+	@echo "eco-xprop-sim-bad: PASS, the unknown state was caught"
+
+eco-gate-enable-sim: $(ECO_STAMPS)/src.ok
+	$(ECO_SIM_ENV) scripts/gate_enable_sim.sh $(ECO_SIM_DIR)/gate_enable $(ECO_PKG) $(filter-out $(ECO_PKG),$(ECO_RTL))
+
+ECO_GATE_BAD = $(ECO_SIM_DIR)/gate_enable_bad/$(notdir $(GATE_BAD_FILE))
+eco-gate-enable-sim-bad: $(ECO_STAMPS)/src.ok
+	@mkdir -p $(ECO_SIM_DIR)/gate_enable_bad
+	sed '$(GATE_BAD_EDIT)' $(ECO_SRC)/$(GATE_BAD_FILE) > $(ECO_GATE_BAD)
+	! cmp -s $(ECO_SRC)/$(GATE_BAD_FILE) $(ECO_GATE_BAD)
+	! $(ECO_SIM_ENV) scripts/gate_enable_sim.sh $(ECO_SIM_DIR)/gate_enable_bad $(ECO_PKG) \
+	  $(filter-out $(ECO_PKG) $(ECO_SRC)/$(GATE_BAD_FILE),$(ECO_RTL)) $(ECO_GATE_BAD)
+	@echo "eco-gate-enable-sim-bad: PASS, the gates left open were caught"
+
+ECO_MONITOR_BAD = $(ECO_SIM_DIR)/monitor_bad/$(notdir $(MONITOR_BAD_FILE))
+eco-monitor-sim-bad: $(ECO_STAMPS)/src.ok
+	@rm -rf $(ECO_SIM_DIR)/monitor_bad && mkdir -p $(ECO_SIM_DIR)/monitor_bad
+	sed '$(MONITOR_BAD_EDIT)' $(ECO_SRC)/$(MONITOR_BAD_FILE) > $(ECO_MONITOR_BAD)
+	! cmp -s $(ECO_SRC)/$(MONITOR_BAD_FILE) $(ECO_MONITOR_BAD)
+	! $(ECO_SIM_ENV) scripts/gate_enable_sim.sh $(ECO_SIM_DIR)/monitor_bad $(ECO_PKG) \
+	  $(filter-out $(ECO_PKG) $(ECO_SRC)/$(MONITOR_BAD_FILE),$(ECO_RTL)) $(ECO_MONITOR_BAD)
+	@grep -l -F '$(MONITOR_BAD_MESSAGE)' $(ECO_SIM_DIR)/monitor_bad/run_*.log > /dev/null || \
+	  { echo "eco-monitor-sim-bad: the runs failed, but none with '$(MONITOR_BAD_MESSAGE)'" >&2; exit 1; }
+	@echo "eco-monitor-sim-bad: PASS, the edit was caught by the monitor"
 
 eco-equiv: $(ECO_STAMPS)/apply.ok
-	BUILD=$(ECO_ROOT) RTL="$(ECO_RTL)" EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_CHECK) $(EB)/6_final.v $(EB)/equiv
+	BUILD=$(ECO_ROOT) DESIGN_JSON=$(ECO_DESIGN_JSON) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_CHECK) $(EB)/6_final.v $(EB)/equiv
 
 eco-risk-paths: $(ECO_STAMPS)/views.ok
 	STAGE=check BUILD=$(ECO_ROOT) INPUT=$(EB)/6_final.odb RISK_CLASSES=$(RISK_CLASSES) $(PNR) scripts/risk_paths.tcl \

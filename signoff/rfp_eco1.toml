@@ -15,8 +15,8 @@ gds = "build/eco1/rfp/6_final.gds"
 [frozen]
 start = "build/rfp/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regport.ctrl[3]*"]
-reason = "the new CTRL flop is a new sink of the clock tree"
+except = ["u_regport.ctrl[3]*", "_124124_"]
+reason = "the new CTRL flop is a new sink of the clock tree, and _124124_ is the gate of the probe contest term that the patch replaces"
 
 [[mode]]
 name = "func"

@@ -644,7 +644,7 @@ dict for {name cell} $before {
 }
 
 extracted_timing $level_dir/6_final.spef
-write_summary $summary "after the repair"
+write_summary $summary "after the change"
 set handle [open $summary a]
 puts $handle [format "detailed route %.1f min" $route_minutes]
 puts $handle "cells added [llength $added_cells], removed [llength $removed_cells], moved [llength $moved_cells]"

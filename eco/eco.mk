@@ -175,3 +175,10 @@ eco-mutants-bad: $(ECO_STAMPS)/src.ok
 	! ECO_SRC=$(ECO_SRC) DESIGN_JSON_BENCH=$(ECO_DESIGN_JSON) SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)" \
 	  WORK=$(ECO_SIM_DIR)/mutants_bad bash eco/mutants.sh tests/cases/eco_mutants_bad.txt > $(ECO_LOGS)/eco_mutants_bad.log 2>&1
 	@grep 'FAIL, every run passes' $(ECO_LOGS)/eco_mutants_bad.log
+
+# floorplan picture of the ECO's layout with its new cells marked
+eco-picture: $(ECO_STAMPS)/apply.ok
+	sed -n 's/^  + \([^ ]*\) \([^ ]*\)$$/\1 \2/p' $(EB)/reports/eco_cells.txt | grep -v ' FILLER' | cut -d' ' -f1 \
+	  > $(EB)/reports/eco_new_cells.txt
+	python3 scripts/floorplan_picture.py $(EB)/6_final.def $(PLATFORM_DIR)/lef $(EB)/reports/eco_floorplan.png \
+	  "$(MACROS)" 2.0 $(EB)/reports/eco_new_cells.txt

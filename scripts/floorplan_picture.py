@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Draw the floorplan of a placed or routed DEF as a small PNG: cell density in grey, macros coloured by the
-instance that holds them, pins coloured by the first word of their name on the die edge.
+instance that holds them, pins coloured by the first word of their name on the die edge, and the cells that
+MARK_LIST names (one a line) as magenta squares with a black rim.
 
-usage: scripts/floorplan_picture.py DEF LEF_DIR OUTPUT.png "MACRO ..." [PIXELS_PER_UM]
+usage: scripts/floorplan_picture.py DEF LEF_DIR OUTPUT.png "MACRO ..." [PIXELS_PER_UM] [MARK_LIST]
 """
 import glob
 import re
@@ -79,6 +80,10 @@ def main():
     def_path, lef_dir, output = sys.argv[1:4]
     macro_masters = set(sys.argv[4].split())
     scale = float(sys.argv[5]) if len(sys.argv) > 5 else 2.0
+    marked_names = set()
+    if len(sys.argv) > 6:
+        with open(sys.argv[6]) as handle:
+            marked_names = {line.strip().replace("\\", "") for line in handle if line.strip()}
     sizes = macro_sizes(lef_dir)
     die, cells, pins = read_def(def_path)
     width = int(round((die[2] - die[0]) * scale))
@@ -134,9 +139,22 @@ def main():
         else:
             image[0:border, max(0, column):column + 1, :] = colour
 
+    # marked cells
+    marked = 0
+    for name, master, x, y, orient in cells:
+        if name.replace("\\", "") not in marked_names:
+            continue
+        marked += 1
+        column = border + int((x - die[0]) * scale)
+        row = border + int((die[3] - y) * scale)
+        image[max(0, row - 3):row + 4, max(0, column - 3):column + 4, :] = 0
+        image[max(0, row - 2):row + 3, max(0, column - 2):column + 3, :] = (230, 0, 200)
+    if marked != len(marked_names):
+        sys.exit(f"floorplan_picture: {len(marked_names) - marked} of the cells to mark are not placed in {def_path}")
+
     write_png(output, image)
     print(f"floorplan_picture: {output}, {image.shape[1]} x {image.shape[0]} pixels, {len(macros)} macros, "
-          f"{drawn} cells, {len(pins)} pins")
+          f"{drawn} cells, {len(pins)} pins, {marked} marked")
 
 
 if __name__ == "__main__":

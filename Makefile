@@ -433,7 +433,7 @@ release:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain --untracked-files=normal)" || \
 	  { echo "release: the checkout has changes; a release builds one commit as committed" >&2; exit 1; }
 	@! grep -q '^[^#[:space:]]' signoff/pending || { echo "release: signoff/pending has open items" >&2; exit 1; }
-	rm -rf $(B)
+	rm -rf $(B) $(ECO_ROOT)
 	$(MAKE) signoff SIGNOFF_ARGS="--release -j $(THREADS)"
 
 # correlation record of requirements 5 and 6 from this build's own checks, as runs/rNN_correlation.rst

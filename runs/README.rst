@@ -18,8 +18,10 @@ needs a reason from a report, a review or a failing test, named in its commit.
    :header-rows: 1
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
-``--record`` (run 37 for release 1.1; run 16 had renewed the record of run 13 for release 1.0), against which a
-release run of the same layout compares its figures. The release of run 14 found those of run 13 again, and the release
+``--record`` (run 37 for the block ``rfp`` of release 1.1, run 39 for ``rfp_eco1``, ECO 1 of release 1.2; run 16
+had renewed the record of run 13 for release 1.0), against which a release run of the same layout compares its
+figures. Run 39 is the sign-off of ECO 1 on the layout of run 38 (``r39_eco1_signoff.rst``), and
+``r39_eco_floorplan.png`` is drawn by ``make eco-picture`` from its final DEF, with the twelve new cells marked. The release of run 14 found those of run 13 again, and the release
 of run 17 those of run 16. ``r17_floorplan.png``, ``r14_floorplan.png``, ``r13_floorplan.png`` and
 ``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 17, 14, 13 and 12, and
 ``r17_route.png``, ``r14_route.png``, ``r13_route.png`` and ``r12_route.png`` by ``make image-route``, reduced to

@@ -37,3 +37,4 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 36,a1e19a0,32,sign-off (GDS); SIGNOFF FAIL (goal: hold in shift at FF),+78.0 (sign-off),0,+5.5 (sign-off; +9.2 in func),not read,0,90468,14646,r36_signoff.rst
 37,b14edab,32,sign-off (GDS); SIGNOFF PASS with the 1.1 goals,+78.0 (sign-off),0,+9.2 (sign-off; both modes),not read,0,90485,14647,r37_signoff.rst
 38,148f2d5,32,release (GDS); SIGNOFF PASS; layout of run 37,+78.0 (sign-off),0,+9.2 (sign-off; both modes),not read,0,90485,14647,r38_release.rst
+39,74cccfc,32,ECO 1 sign-off (GDS); SIGNOFF PASS rfp_eco1 with the ECO goals; on the layout of run 38,+69.9 (sign-off),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r39_eco1_signoff.rst

@@ -12,6 +12,26 @@ when is in the interface document (*rfp interface*), and the floorplan and timin
 The measured figures that these notes rely on are collected in `Run figures`_, which names the run that made each
 of them.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 1, a functional change made in place on the routed 1.1 layout. It adds CTRL
+bit 3, single-probe mode, which limits probe issue to one probe a cycle (the interface document, Probe slots and
+Register map). The bit is clear after the core reset, so the block behaves as 1.1 until software sets it.
+Software written for 1.1 must write the bit as 0, because 1.1 ignored writes to it. What changes for the
+integrator:
+
+- Register map: CTRL has bit 3, and the unused bits of every register are reserved and written as 0.
+- Netlist, GDS and views: every hand-off view is written again from the ECO's layout. The patch adds 11 logic
+  cells and the CTRL flop, removes one gate and leaves every other cell of 1.1 where it was, so the Liberty
+  models, SPEF, netlist and GDS are new, while the abstract's outline, pins and supply pins are those of 1.1.
+- Scan: the new flop sits in the chain of CTRL bit 2, whose length grows by one; the chains stay balanced to
+  within one flop.
+
+The outline, pin shapes, pin order, port budgets, constraints and clock tree do not change, and the clock
+insertion at the port registers is that of 1.1 (`Run figures`_). Release 1.1 stays buildable from the same
+commit: ``make finish`` builds it, and ``make eco`` builds the ECO on it.
+
 Release 1.1
 ===========
 
@@ -358,58 +378,71 @@ Run figures
 
 The figures below come from run 38, the release run of 1.1, ``make release`` on a clean checkout of commit
 148f2d5 in an empty build folder (the record of run 38), which found again those of run 37, the whole sign-off
-run of the same layout, and those of release 1.0 from run 17, its release (the record of run 17). A later sign-off run replaces this table, and
-the sections above refer to it rather than repeat its figures.
+run of the same layout, from run 39, the sign-off of ECO 1 on that layout for release 1.2 (the record of run
+39), and those of release 1.0 from run 17, its release (the record of run 17). A later sign-off run replaces
+this table, and the sections above refer to it rather than repeat its figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 30 14
+   :widths: 28 18 24 22 8
 
    * - Figure
      - Run 17 (1.0)
      - Run 38 (1.1)
+     - Run 39 (1.2)
      - Source
    * - setup slack, ``func`` at SS
      - +57.2 ps
      - +78.0 ps, total negative slack 0
+     - +69.9 ps, total negative slack 0
      - sign-off
    * - setup slack, ``shift`` at SS
      - +501.2 ps
      - +391.4 ps
+     - +391.9 ps
      - sign-off
    * - hold slack at FF, ``func`` / ``shift``
      - +7.4 / +7.4 ps
+     - +9.2 ps / +9.2 ps
      - +9.2 ps / +9.2 ps
      - sign-off
    * - mean clock arrival at the registers, final layout, SS / FF
      - ``clk`` 323.2 / 195.5 ps
      - ``clk`` 359.3 / 208.0 ps
+     - ``clk`` 359.3 / 208.0 ps
      - sign-off
    * - port registers against that mean, both modes
      - within 18.3 ps
      - within 26.9 ps
+     - within 27.0 ps
      - sign-off
    * - clock-pin slew at the registers, TT
      - 43.9 ps
+     - 36.2 ps
      - 36.2 ps
      - sign-off
    * - power at TT on the workload run, ``func``
      - 64.92 mW (estimate)
      - 61.34 mW, of which the register files 31.24 mW (estimate)
+     - 61.35 mW, of which the register files 31.25 mW (estimate)
      - sign-off
    * - static drop, VDD / VSS
      - 0.76% / 1.62% (estimate)
+     - 0.87% / 1.53% (estimate)
      - 0.87% / 1.53% (estimate)
      - sign-off
    * - placed cells, cell area
      - 109,060, 15,661 um2
      - 90,485, 14,647 um2
+     - 90,496, 14,648 um2
      - sign-off
    * - scan flops and chains
      - 17,380 in 16 chains of 1,086 to 1,087
      - 17,380 in 16 chains of 1,086 to 1,087
-     - scan chain report, ``make cts``
+     - 17,381 in 16 chains of 1,086 to 1,087
+     - scan chain report, ``make cts``; ``make eco`` for 1.2
    * - DRC and LVS
+     - pass
      - pass
      - pass
      - sign-off

@@ -4,53 +4,80 @@
 demand loads leave free, and completes a load from its prefetch buffer when the load's AGU address matches the
 prediction. One unit serves each performance core of a phone SoC. It is one flat block on ASAP7 at 1.1 GHz, with
 18 register-file macros (twelve for the stride and context predictors, six for the buffer) and `ENTRIES` = 32
-buffer entries, and it is closed with the project's own Tcl flow driven by make.
+buffer entries, and it is closed with the project's own Tcl flow driven by make. Release 1.2 is release 1.1 with
+ECO 1, which adds CTRL bit 3, single-probe mode, as a functional change on the routed 1.1 layout.
 
-<img src="runs/r37_floorplan.png" width="160" alt="floorplan of rfp, the 1.1 layout of run 37: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface">
+<img src="runs/r39_eco_floorplan.png" width="160" alt="floorplan of rfp, the 1.2 layout of run 39: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface, the twelve cells of ECO 1 in magenta">
 
-The picture is the final layout of run 37, the sign-off of the 1.1 layout, which the release run 38 rebuilt: standard-cell density in grey, the six buffer macros (red) in two columns
-in the west half, the eight stride (blue) and four context (orange) predictor macros in the east half, and the
-pins of the west and north edges coloured by interface.
+The picture is the final layout of run 39, the sign-off of ECO 1 on the 1.1 layout: standard-cell density in
+grey, the six buffer macros (red) in two columns in the west half, the eight stride (blue) and four context
+(orange) predictor macros in the east half, the pins of the west and north edges coloured by interface, and the
+twelve cells that ECO 1 adds in magenta, from the register port in the north-east to the probe queue in the west
+half.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and collision rules are in
 [doc/interface.rst](doc/interface.rst), the hand-off is described in [doc/integration.rst](doc/integration.rst),
 the flow and what a block supplies to it in [doc/flow.rst](doc/flow.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-Release 1.1 gives back power and area that the closure of release 1.0 spent, at the same outline, pins, pin
-order, macro placement, clocks, budgets and function. Its figures come from run 38, `make release` on a clean
+Release 1.2 adds one control bit to the function of 1.1 and keeps its layout: every 1.1 cell stays where it
+was, one gate goes, and the CTRL flop and eleven gates come, placed in free sites and routed
+incrementally (the flow manual, Functional ECOs). Its figures come from run 39, the sign-off of ECO 1 with
+`--record` ([runs/r39_eco1_signoff.rst](runs/r39_eco1_signoff.rst)). Release 1.1 gives back power and area that
+the closure of release 1.0 spent, at the same outline, pins, pin order, macro placement, clocks, budgets and
+function. Its figures come from run 38, `make release` on a clean
 checkout of commit 148f2d5 in an empty build folder ([runs/r38_release.rst](runs/r38_release.rst)), which found
 again the figures of run 37, `make signoff SIGNOFF_ARGS=--record` of the same layout (commit b14edab,
 [runs/r37_signoff.rst](runs/r37_signoff.rst)). Those of 1.0 come from run 17, `make release` of commit 55d6fe4
 ([runs/r17_release.rst](runs/r17_release.rst)). Every figure is the sign-off command's unless the row says
 otherwise.
 
-| Target | Specification or goal | 1.0, run 17 (55d6fe4) | 1.1, run 38 (148f2d5) |
-|---|---|---|---|
-| Power on the workload, TT | at most 61.5 mW (1.1 goal) | 64.92 mW | 61.34 mW |
-| Cell area | at most 15,000 um2 (1.1 goal) | 15,661 um2 | 14,647 um2 |
-| Placed standard cells | at most 102,000 (1.1 goal); about 80,000 estimated | 109,060 | 90,485 |
-| Hold buffers in the final layout | | 3,297 | 2,730 (own count, run 37) |
-| Core clock, SS 0.63 V 100 C, `func` | 909 ps, at least +45 ps kept (1.1 goal) | +57.2 ps, TNS 0 | +78.0 ps, TNS 0 |
-| Scan shift, `shift` | 10 ns | +501.2 ps at SS | +391.4 ps at SS |
-| Hold, both modes | met at SS and FF, at least +7 ps at FF (1.1 goal) | +16.8 ps SS, +7.4 ps FF | +13.9 ps SS, +9.2 ps FF, both modes |
-| Setup / hold uncertainty | 25 / 8 ps | in both SDC files | in both SDC files |
-| Port registers against the mean arrival | within 5% of the period (45.5 ps) | 18.3 ps | 26.9 ps |
-| Clock slew at the register pins, TT | at most 60 ps (sign-off) | 43.9 ps | 36.2 ps |
-| Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um | the same |
-| Starting utilization | 62% at RTL freeze | 62.6% | 59.9% at the frozen outline (own check) |
-| SLVT share | at most 32% of cells | 7.9% of the final cells | 6.5% of the final cells (own check) |
-| Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 | 4, 2, 3 |
-| Static IR drop | 3% per rail | VDD 0.76%, VSS 1.62% (estimate) | VDD 0.87%, VSS 1.53% (estimate) |
-| SRAM power for analysis | 31.2 mW | 31.24 mW (estimate) | 31.24 mW (estimate) |
-| Layer RC against extraction | within 5% per layer | within 4.5% | within 2.8% (own check) |
-| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 99.7% | 99.5% (own check) |
-| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 193.7 ps | placement 130 / 89.4 ps (own check, endpoints that end within 15% of the period) |
-| Detailed route | no router violation | 0 | 0 |
-| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
-| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS**, 29 passed, release bars | **SIGNOFF PASS**, 29 passed, release bars |
+| Target | Specification or goal | 1.0, run 17 (55d6fe4) | 1.1, run 38 (148f2d5) | 1.2, run 39 (74cccfc) |
+|---|---|---|---|---|
+| Power on the workload, TT | at most 61.5 mW (1.1 goal) | 64.92 mW | 61.34 mW | 61.35 mW |
+| Cell area | at most 15,000 um2 (1.1 goal) | 15,661 um2 | 14,647 um2 | 14,648 um2 |
+| Placed standard cells | at most 102,000 (1.1 goal); about 80,000 estimated | 109,060 | 90,485 | 90,496 |
+| Hold buffers in the final layout | | 3,297 | 2,730 (own count, run 37) | 2,730, no hold cell added (apply stage's cell list) |
+| Core clock, SS 0.63 V 100 C, `func` | 909 ps, at least +45 ps kept (1.1 goal) | +57.2 ps, TNS 0 | +78.0 ps, TNS 0 | +69.9 ps, TNS 0 |
+| Scan shift, `shift` | 10 ns | +501.2 ps at SS | +391.4 ps at SS | +391.9 ps at SS |
+| Hold, both modes | met at SS and FF, at least +7 ps at FF (1.1 goal) | +16.8 ps SS, +7.4 ps FF | +13.9 ps SS, +9.2 ps FF, both modes | +14.0 ps SS, +9.2 ps FF, both modes |
+| Setup / hold uncertainty | 25 / 8 ps | in both SDC files | in both SDC files | in both SDC files |
+| Port registers against the mean arrival | within 5% of the period (45.5 ps) | 18.3 ps | 26.9 ps | 27.0 ps |
+| Clock slew at the register pins, TT | at most 60 ps (sign-off) | 43.9 ps | 36.2 ps | 36.2 ps |
+| Outline | 2:1, at most 31,452 um2 (frozen at RTL freeze) | 125.388 x 250.830 um | the same | the same |
+| Starting utilization | 62% at RTL freeze | 62.6% | 59.9% at the frozen outline (own check) | as 1.1 |
+| SLVT share | at most 32% of cells | 7.9% of the final cells | 6.5% of the final cells (own check) | 6.5% of the final cells (own check) |
+| Throughput | 4 lookups, 2 probes, 3 completions a cycle | 4, 2, 3 | 4, 2, 3 | 4, 2, 3 with bit 3 clear; 1 probe a cycle with it set |
+| Static IR drop | 3% per rail | VDD 0.76%, VSS 1.62% (estimate) | VDD 0.87%, VSS 1.53% (estimate) | VDD 0.87%, VSS 1.53% (estimate) |
+| SRAM power for analysis | 31.2 mW | 31.24 mW (estimate) | 31.24 mW (estimate) | 31.25 mW (estimate) |
+| Layer RC against extraction | within 5% per layer | within 4.5% | within 2.8% (own check) | the 1.1 values |
+| Global-route against extracted slack | 95% of 2,000 endpoints within 25 ps | 99.7% | 99.5% (own check) | the 1.1 routing |
+| Stage margins from the drift | each at least its 95th-percentile loss | placement 215 / 193.7 ps | placement 130 / 89.4 ps (own check, endpoints that end within 15% of the period) | the 1.1 margins |
+| Detailed route | no router violation | 0 | 0 | 0 |
+| DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass | pass, pass |
+| Sign-off | SIGNOFF PASS, both modes, both corners | **SIGNOFF PASS**, 29 passed, release bars | **SIGNOFF PASS**, 29 passed, release bars | **SIGNOFF PASS**, 29 passed (`rfp_eco1`) |
+| ECO 1: cells added, removed, moved, resized | at most 200 added; every 1.1 cell kept in place | | | 12, 1, 0, 0 |
+| ECO 1: nets routed again | at most 1,000 | | | 132 |
 
 ## Status
+
+Release 1.2 is release 1.1 with ECO 1. Run 39, the sign-off of the ECO 1 layout of commit 74cccfc with `--record`,
+gave `SIGNOFF PASS rfp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with the frozen
+table of the 1.1 layout (ports, pins, pin order, outline, placement and clock tree kept), the ECO goals (12 cells
+added, 132 nets routed again) and every goal of 1.1. The ECO's own checks passed on it: the scan shift through
+all 16 chains, one of them a flop longer, the four-state run, the clock-gate and LQ-record monitors with the
+patched bench, the floorplan, pin-order, routed-design and Vt checks, the risk paths, the equivalence of the ECO's
+netlist with the patched RTL, and seven hand mutants of the new lines, all caught. Its release run is described
+below once it has finished.
+
+What changes for the integrator is in the integration notes (Release 1.2): the register map gains CTRL bit 3,
+reset 0, and the netlist, GDS and views are written again, while pins, outline, port budgets and the clock
+insertion at the ports stay those of 1.1. Software written for 1.1 must write CTRL bit 3 as 0. The ECO's netlist
+comparison put the change on the S1 path into the entry states, which now reads +69.9 ps at SS, the worst path
+of the block, against +78.0 ps in 1.1. Known weaknesses of the ECO's bench: it predicts a CTRL write's access edge
+as the third core edge, so a netlist simulated with delays on its flop outputs, where the synchronizer may take
+the fourth edge that the specification allows, fails its write-timing checks; and the two cases of review
+finding R23 are not directed cases (run 39 record).
 
 Release 1.1 is commit 148f2d5. Run 38, `make release` on a clean checkout of it in an empty build folder,
 rebuilt the block, passed every own check and gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna,
@@ -106,6 +133,10 @@ broken down against the 1.0 layout ([runs/r18_breakdown.rst](runs/r18_breakdown.
   repair reads the constraints after the extraction, so that the port budgets count from the register that
   sign-off takes. Its hold margin stays at 10 ps, and the hold-repair cells fall from 5,423 (run 34) to 2,730.
 
+Rebuilding 1.1: the 1.1 RTL, bench, constraints and flow scripts are unchanged in release 1.2, so `make finish
+views` of a 1.2 commit builds the 1.1 layout and views; CI's dry run of e2eb854 built a final DEF with the same
+SHA-256 as runs 37 and 38. `make eco eco-views` then builds ECO 1 on it.
+
 Rebuilding 1.0: `git checkout 55d6fe4` and `make finish views` rebuild the layout and views of release 1.0 in an
 empty build folder; this was not run again after run 17. Its sign-off record is `runs/signoff.csv` of that commit; the sign-off
 configuration of today's lock also holds the bench files locked after 55d6fe4, so its `lock` check would judge
@@ -125,7 +156,9 @@ make ir-map IR_MAP=runs/r37_ir                        # drop maps of the last si
 make power-breakdown                                  # power and area by kind of cell, last sign-off run
 make scan-sim xprop-sim gate-enable-sim               # scan shift, four-state run, clock gates and LQ record
 make model                                            # Murphi models of the entry protocol (outside CI)
-make signoff SIGNOFF_ARGS=--record                    # the whole flow, every own check and the sign-off run
+make eco eco-views                                    # ECO 1 on the routed 1.1 database, its GDS and views
+make eco-checks eco-picture                           # own checks on the ECO, floorplan with its cells marked
+make signoff SIGNOFF_ARGS=--record                    # the whole flow and ECO, every own check and both sign-off runs
 make correlation-record RUN=N                         # correlation tables of this build into runs/
 make release                                          # clean build, own checks, sign-off with the release bars
 ```
@@ -143,13 +176,16 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 design, bench, coverage and mutant checks, the flow at full size through fill and the GDS, the early sign-off
 check on the placed design, the floorplan, scan and routed-design checks, the scan shift simulation and the
 equivalence check of the final netlist, and the bench with the clock-gate and LQ-record monitors, each own check
-also on a bad input. `make signoff` runs every own check
+also on a bad input. CI then builds ECO 1: the sign-off command's lock, design and bench checks of
+`signoff/rfp_eco1.toml` on the patched sources, the ECO stage, and its routed-design check, scan shift and
+equivalence check. The dry run of e2eb854 took 23 minutes. `make signoff` runs every own check
 and then the whole sign-off command, and fails on any miss that [signoff/pending](signoff/pending) does not list.
 
 ## Tools
 
 Sign-off is the machine's `signoff` command, configured in [signoff/rfp.toml](signoff/rfp.toml) with the locked
-limits in `signoff/rfp.limits.toml`. Only SIGNOFF PASS counts as signed off. The synthesis, place-and-route,
+limits in `signoff/rfp.limits.toml`, and for ECO 1 in [signoff/rfp_eco1.toml](signoff/rfp_eco1.toml) with the
+same limits in `signoff/rfp_eco1.limits.toml`. Only SIGNOFF PASS counts as signed off. The synthesis, place-and-route,
 simulation and equivalence programs and the way each is called are listed in [tools/README.rst](tools/README.rst).
 The open tools used besides are OpenROAD (pictures), OpenSTA (the views' constraint check), KLayout (GDS
 merge), Verilator and rumur.

@@ -20,7 +20,8 @@ run 17, the release run of commit 55d6fe4, in run 18, the release run of
 commit 19c3d97, in run 34, the whole sign-off run of commit 8ba4107, in
 run 35, the release run of commit 9761bd0, in run 37, the whole sign-off run
 of commit b14edab, in run 38, the release run of commit 148f2d5, and in
-CI. The protocol models
+CI. The runs named against R23 to R26 are those of the ECO's patched bench,
+which passed in run 39, the sign-off of ECO 1 at commit 74cccfc. The protocol models
 ran with ``make model`` at commit d78ffff: the message model reached 82,664
 states and the pipeline model 72,706, with no error.
 

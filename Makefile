@@ -399,7 +399,7 @@ ci:
 	$(MAKE) eco-src
 	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench
 	$(MAKE) eco
-	$(MAKE) eco-check-route eco-scan-sim eco-equiv
+	$(MAKE) eco-check-route eco-scan-sim eco-bench-netlist-sim eco-equiv
 
 # whole sign-off from a clean build: every own check runs, then the sign-off command, first on the block and
 # then on the ECO that eco/eco.mk builds on its routed database; an own check that fails must stand in

@@ -392,8 +392,9 @@ nets routed again.
 
 ``make eco-checks`` runs the block's own checks on the ECO: the floorplan, pin-order and route checks on its
 database, the scan shift through the updated chains, the four-state run, the clock-gate and LQ-record monitors
-with the patched bench, their bad cases, the equivalence of the ECO's netlist with the patched RTL, the risk
-paths, and the hand mutants (``make eco-mutants``), which ``make eco-mutants-bad`` shows failing on a change
+with the patched bench, their bad cases, every run of the patched bench on the ECO's final netlist with 100 ps
+on each flop output (``make eco-bench-netlist-sim``), which the 1.1 netlist must fail, the equivalence of the
+ECO's netlist with the patched RTL, the risk paths, and the hand mutants (``make eco-mutants``), which ``make eco-mutants-bad`` shows failing on a change
 that no run can see. ``make signoff`` builds the release, then the ECO, and runs the own checks and the sign-off
 command on both.
 

@@ -101,7 +101,8 @@ ECO_SIM_ENV = SIMULATE=$(SIMULATE) MODELS="$(wildcard models/*.sv)" SCAN_BENCH=$
   GATE_MONITOR="$(addprefix $(ECO_SRC)/,$(GATE_MONITOR))" DESIGN_JSON_BENCH=$(ECO_DESIGN_JSON)
 ECO_PKG = $(filter %_pkg.sv,$(ECO_RTL))
 ECO_CHECKS = eco-check-floorplan eco-check-route eco-scan-sim eco-scan-sim-bad eco-xprop-sim eco-xprop-sim-bad \
-  eco-gate-enable-sim eco-gate-enable-sim-bad eco-monitor-sim-bad eco-equiv eco-risk-paths eco-mutants eco-mutants-bad
+  eco-gate-enable-sim eco-gate-enable-sim-bad eco-monitor-sim-bad eco-bench-netlist-sim eco-bench-netlist-sim-bad \
+  eco-equiv eco-risk-paths eco-mutants eco-mutants-bad
 
 .PHONY: $(ECO_CHECKS)
 eco-checks: $(ECO_CHECKS)
@@ -157,6 +158,16 @@ eco-monitor-sim-bad: $(ECO_STAMPS)/src.ok
 	@grep -l -F '$(MONITOR_BAD_MESSAGE)' $(ECO_SIM_DIR)/monitor_bad/run_*.log > /dev/null || \
 	  { echo "eco-monitor-sim-bad: the runs failed, but none with '$(MONITOR_BAD_MESSAGE)'" >&2; exit 1; }
 	@echo "eco-monitor-sim-bad: PASS, the edit was caught by the monitor"
+
+# the patched bench on the ECO's final netlist with delays on the flop outputs, where a CTRL write can act one
+# core edge later than without them; the 1.1 netlist, which has no CTRL bit 3, must fail it
+eco-bench-netlist-sim: $(ECO_STAMPS)/apply.ok
+	$(ECO_SIM_ENV) scripts/bench_netlist_sim.sh $(ECO_SIM_DIR)/bench_netlist $(EB)/6_final.v
+
+eco-bench-netlist-sim-bad: $(ECO_STAMPS)/src.ok $(STAMPS)/finish.ok
+	@rm -rf $(ECO_SIM_DIR)/bench_netlist_bad
+	! $(ECO_SIM_ENV) scripts/bench_netlist_sim.sh $(ECO_SIM_DIR)/bench_netlist_bad $(B)/6_final.v
+	@echo "eco-bench-netlist-sim-bad: PASS, the 1.1 netlist failed the patched bench"
 
 eco-equiv: $(ECO_STAMPS)/apply.ok
 	BUILD=$(ECO_ROOT) DESIGN_JSON=$(ECO_DESIGN_JSON) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_CHECK) $(EB)/6_final.v $(EB)/equiv

@@ -21,7 +21,11 @@ needs a reason from a report, a review or a failing test, named in its commit.
 ``--record`` (run 37 for the block ``rfp`` of release 1.1, run 39 for ``rfp_eco1``, ECO 1 of release 1.2; run 16
 had renewed the record of run 13 for release 1.0), against which a release run of the same layout compares its
 figures. Run 39 is the sign-off of ECO 1 on the layout of run 38 (``r39_eco1_signoff.rst``), and
-``r39_eco_floorplan.png`` is drawn by ``make eco-picture`` from its final DEF, with the twelve new cells marked. The release of run 14 found those of run 13 again, and the release
+``r39_eco_floorplan.png`` is drawn by ``make eco-picture`` from its final DEF, with the twelve new cells marked.
+Run 40 is the release run of commit cd0edda, with the ECO's first bench, and run 41 the release run of 1.2,
+commit 2026095, whose bench directs the cases of review finding R23 and also runs on a netlist with delays
+(``r40_release.rst``, ``r41_release.rst``); both built the DEF files of runs 38 and 39 again byte for byte.
+The release of run 14 found those of run 13 again, and the release
 of run 17 those of run 16. ``r17_floorplan.png``, ``r14_floorplan.png``, ``r13_floorplan.png`` and
 ``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 17, 14, 13 and 12, and
 ``r17_route.png``, ``r14_route.png``, ``r13_route.png`` and ``r12_route.png`` by ``make image-route``, reduced to

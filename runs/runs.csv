@@ -38,3 +38,5 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 37,b14edab,32,sign-off (GDS); SIGNOFF PASS with the 1.1 goals,+78.0 (sign-off),0,+9.2 (sign-off; both modes),not read,0,90485,14647,r37_signoff.rst
 38,148f2d5,32,release (GDS); SIGNOFF PASS; layout of run 37,+78.0 (sign-off),0,+9.2 (sign-off; both modes),not read,0,90485,14647,r38_release.rst
 39,74cccfc,32,ECO 1 sign-off (GDS); SIGNOFF PASS rfp_eco1 with the ECO goals; on the layout of run 38,+69.9 (sign-off),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r39_eco1_signoff.rst
+40,cd0edda,32,release (GDS); SIGNOFF PASS rfp and rfp_eco1; layouts of runs 38 and 39,+69.9 (sign-off; ECO 1; +78.0 for rfp),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r40_release.rst
+41,2026095,32,release 1.2 (GDS); SIGNOFF PASS rfp and rfp_eco1; layouts of runs 38 and 39,+69.9 (sign-off; ECO 1; +78.0 for rfp),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r41_release.rst

@@ -21,7 +21,8 @@ commit 19c3d97, in run 34, the whole sign-off run of commit 8ba4107, in
 run 35, the release run of commit 9761bd0, in run 37, the whole sign-off run
 of commit b14edab, in run 38, the release run of commit 148f2d5, and in
 CI. The runs named against R23 to R26 are those of the ECO's patched bench,
-which passed in run 39, the sign-off of ECO 1 at commit 74cccfc. The protocol models
+which passed in run 39, the sign-off of ECO 1 at commit 74cccfc, and in run 41, the
+release run of commit 2026095, whose bench adds the directed cases of R23. The protocol models
 ran with ``make model`` at commit d78ffff: the message model reached 82,664
 states and the pipeline model 72,706, with no error.
 
@@ -310,9 +311,13 @@ states and the pipeline model 72,706, with no error.
        own rules, and that the first S1 under the new value applies the new
        rule to the candidates valid in it.
      - Bench run ``registers`` of the ECO's patched bench: the bit set and
-       cleared in the seven S1 situations, checked at the stated cycle. The
-       two cases above are not directed cases, and the random runs, which
-       write bit 3 during traffic, do not follow the turn bit.
+       cleared in the seven S1 situations, checked at the stated cycle, and
+       both cases above as directed cases, each with the request in an even
+       and an odd ``clk_reg`` cycle. The hand mutants ``turn_before_write``
+       and ``contest_on_waiting`` (``make eco-mutants``) keep the turn bit
+       of before the write and a killed candidate, and ``registers``
+       catches them (run 41). The random runs, which write bit 3 during traffic, do
+       not follow the turn bit.
    * - R24
      - minor
      - With CTRL = 0xF the workload probes at most once a cycle, so the

@@ -15,9 +15,11 @@ of them.
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1 with ECO 1, a functional change made in place on the routed 1.1 layout. It adds CTRL
-bit 3, single-probe mode, which limits probe issue to one probe a cycle (the interface document, Probe slots and
-Register map). The bit is clear after the core reset, so the block behaves as 1.1 until software sets it.
+Release 1.2 (commit 2026095) is release 1.1 with ECO 1, a functional change made in place on the routed 1.1
+layout. ECO 1 adds CTRL bit 3, single-probe mode, which limits probe issue to one probe a cycle (the interface
+document, Probe slots and Register map). The bit is clear after the core reset, so the block behaves as 1.1 until
+software sets it. The release run, run 41, rebuilt the 1.1 layout and the ECO on it from an empty build folder,
+wrote the views of the hand-off and passed sign-off for both with the release bars.
 Software written for 1.1 must write the bit as 0, because 1.1 ignored writes to it. What changes for the
 integrator:
 
@@ -379,7 +381,7 @@ Run figures
 The figures below come from run 38, the release run of 1.1, ``make release`` on a clean checkout of commit
 148f2d5 in an empty build folder (the record of run 38), which found again those of run 37, the whole sign-off
 run of the same layout, from run 39, the sign-off of ECO 1 on that layout for release 1.2 (the record of run
-39), and those of release 1.0 from run 17, its release (the record of run 17). A later sign-off run replaces
+39), which run 41, the release run of 1.2 (commit 2026095), found again (the record of run 41), and those of release 1.0 from run 17, its release (the record of run 17). A later sign-off run replaces
 this table, and the sections above refer to it rather than repeat its figures.
 
 .. list-table::

@@ -9,7 +9,8 @@ ECO 1, which adds CTRL bit 3, single-probe mode, as a functional change on the r
 
 <img src="runs/r39_eco_floorplan.png" width="160" alt="floorplan of rfp, the 1.2 layout of run 39: cell density in grey, buffer macros in red, stride and context macros in blue and orange, west-edge pins coloured by interface, the twelve cells of ECO 1 in magenta">
 
-The picture is the final layout of run 39, the sign-off of ECO 1 on the 1.1 layout: standard-cell density in
+The picture is the final layout of run 39, the sign-off of ECO 1 on the 1.1 layout, whose final DEF runs 40 and 41
+built again byte for byte: standard-cell density in
 grey, the six buffer macros (red) in two columns in the west half, the eight stride (blue) and four context
 (orange) predictor macros in the east half, the pins of the west and north edges coloured by interface, and the
 twelve cells that ECO 1 adds in magenta, from the register port in the north-east to the probe queue in the west
@@ -23,7 +24,9 @@ the flow and what a block supplies to it in [doc/flow.rst](doc/flow.rst), and th
 Release 1.2 adds one control bit to the function of 1.1 and keeps its layout: every 1.1 cell stays where it
 was, one gate goes, and the CTRL flop and eleven gates come, placed in free sites and routed
 incrementally (the flow manual, Functional ECOs). Its figures come from run 39, the sign-off of ECO 1 with
-`--record` ([runs/r39_eco1_signoff.rst](runs/r39_eco1_signoff.rst)). Release 1.1 gives back power and area that
+`--record` ([runs/r39_eco1_signoff.rst](runs/r39_eco1_signoff.rst)), which run 41, `make release` on a clean
+checkout of commit 2026095 in an empty build folder, found again with the release bars
+([runs/r41_release.rst](runs/r41_release.rst)). Release 1.1 gives back power and area that
 the closure of release 1.0 spent, at the same outline, pins, pin order, macro placement, clocks, budgets and
 function. Its figures come from run 38, `make release` on a clean
 checkout of commit 148f2d5 in an empty build folder ([runs/r38_release.rst](runs/r38_release.rst)), which found
@@ -32,7 +35,7 @@ again the figures of run 37, `make signoff SIGNOFF_ARGS=--record` of the same la
 ([runs/r17_release.rst](runs/r17_release.rst)). Every figure is the sign-off command's unless the row says
 otherwise.
 
-| Target | Specification or goal | 1.0, run 17 (55d6fe4) | 1.1, run 38 (148f2d5) | 1.2, run 39 (74cccfc) |
+| Target | Specification or goal | 1.0, run 17 (55d6fe4) | 1.1, run 38 (148f2d5) | 1.2, runs 39 (74cccfc) and 41 (2026095) |
 |---|---|---|---|---|
 | Power on the workload, TT | at most 61.5 mW (1.1 goal) | 64.92 mW | 61.34 mW | 61.35 mW |
 | Cell area | at most 15,000 um2 (1.1 goal) | 15,661 um2 | 14,647 um2 | 14,648 um2 |
@@ -61,23 +64,33 @@ otherwise.
 
 ## Status
 
-Release 1.2 is release 1.1 with ECO 1. Run 39, the sign-off of the ECO 1 layout of commit 74cccfc with `--record`,
-gave `SIGNOFF PASS rfp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` with the frozen
-table of the 1.1 layout (ports, pins, pin order, outline, placement and clock tree kept), the ECO goals (12 cells
-added, 132 nets routed again) and every goal of 1.1. The ECO's own checks passed on it: the scan shift through
-all 16 chains, one of them a flop longer, the four-state run, the clock-gate and LQ-record monitors with the
-patched bench, the floorplan, pin-order, routed-design and Vt checks, the risk paths, the equivalence of the ECO's
-netlist with the patched RTL, and seven hand mutants of the new lines, all caught. Its release run is described
-below once it has finished.
+Release 1.2 is commit 2026095, release 1.1 with ECO 1. Run 41, `make release` on a clean checkout of it in an
+empty build folder, rebuilt the 1.1 layout (its final DEF byte for byte that of runs 37 and 38) and the ECO on
+it, ran every own check of both, and gave, with the release bars and the record check against
+`runs/signoff.csv`:
+
+    SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The rows of `rfp_eco1` in that file come from run 39, the sign-off of the same ECO layout with `--record`, and
+those of `rfp` from run 37. The frozen table of the 1.1 layout held (ports, pins, pin order, outline, placement
+and clock tree kept), with the ECO goals (12 cells added, 132 nets routed again) and every goal of 1.1. The ECO's
+own checks passed: the scan shift through all 16 chains, one of them a flop longer, the four-state run, the
+clock-gate and LQ-record monitors with the patched bench, every bench run on the ECO's final netlist with 100 ps
+on each flop output, the floorplan, pin-order, routed-design and Vt checks, the risk paths, the equivalence of
+the ECO's netlist with the patched RTL, and nine hand mutants of the new lines, all caught. Run 40, the release
+run of commit cd0edda with the ECO's first bench and seven hand mutants, had passed both sign-offs and its own
+checks on the same layouts
+([runs/r40_release.rst](runs/r40_release.rst)).
 
 What changes for the integrator is in the integration notes (Release 1.2): the register map gains CTRL bit 3,
 reset 0, and the netlist, GDS and views are written again, while pins, outline, port budgets and the clock
 insertion at the ports stay those of 1.1. Software written for 1.1 must write CTRL bit 3 as 0. The ECO's netlist
 comparison put the change on the S1 path into the entry states, which now reads +69.9 ps at SS, the worst path
-of the block, against +78.0 ps in 1.1. Known weaknesses of the ECO's bench: it predicts a CTRL write's access edge
-as the third core edge, so a netlist simulated with delays on its flop outputs, where the synchronizer may take
-the fourth edge that the specification allows, fails its write-timing checks; and the two cases of review
-finding R23 are not directed cases (run 39 record).
+of the block, against +78.0 ps in 1.1. The ECO's bench accepts a CTRL write at the third or the fourth core edge
+after its take where the first core edge comes within 0.2 ns after the take, as the specification allows, and directs both
+cases of review finding R23; the first bench of run 39 and run 40 did neither. A known weakness remains: the
+random runs, which write bit 3 during traffic, check at most one probe a cycle but do not follow the turn bit.
 
 Release 1.1 is commit 148f2d5. Run 38, `make release` on a clean checkout of it in an empty build folder,
 rebuilt the block, passed every own check and gave `SIGNOFF PASS rfp: 29 passed; not applicable: frozen, antenna,
@@ -134,8 +147,8 @@ broken down against the 1.0 layout ([runs/r18_breakdown.rst](runs/r18_breakdown.
   sign-off takes. Its hold margin stays at 10 ps, and the hold-repair cells fall from 5,423 (run 34) to 2,730.
 
 Rebuilding 1.1: the 1.1 RTL, bench, constraints and flow scripts are unchanged in release 1.2, so `make finish
-views` of a 1.2 commit builds the 1.1 layout and views; CI's dry run of e2eb854 built a final DEF with the same
-SHA-256 as runs 37 and 38. `make eco eco-views` then builds ECO 1 on it.
+views` of a 1.2 commit builds the 1.1 layout and views; runs 40 and 41 and CI's dry run of 2026095 built a final
+DEF with the same SHA-256 as runs 37 and 38. `make eco eco-views` then builds ECO 1 on it.
 
 Rebuilding 1.0: `git checkout 55d6fe4` and `make finish views` rebuild the layout and views of release 1.0 in an
 empty build folder; this was not run again after run 17. Its sign-off record is `runs/signoff.csv` of that commit; the sign-off
@@ -177,8 +190,9 @@ design, bench, coverage and mutant checks, the flow at full size through fill an
 check on the placed design, the floorplan, scan and routed-design checks, the scan shift simulation and the
 equivalence check of the final netlist, and the bench with the clock-gate and LQ-record monitors, each own check
 also on a bad input. CI then builds ECO 1: the sign-off command's lock, design and bench checks of
-`signoff/rfp_eco1.toml` on the patched sources, the ECO stage, and its routed-design check, scan shift and
-equivalence check. The dry run of e2eb854 took 23 minutes. `make signoff` runs every own check
+`signoff/rfp_eco1.toml` on the patched sources, the ECO stage, and its routed-design check, scan shift, the
+bench on its final netlist with delays on the flop outputs, and equivalence check. The dry run of 2026095 took
+23 minutes, beside a release run. `make signoff` runs every own check
 and then the whole sign-off command, and fails on any miss that [signoff/pending](signoff/pending) does not list.
 
 ## Tools

@@ -51,5 +51,5 @@ Not checked
 This run judged the ECO's first bench, with the two weaknesses that the run 39 record names: the exact access
 edge of a CTRL write, which fails on a netlist with delays on its flop outputs, and the two cases of review
 finding R23, which are not directed cases. Run 41 is the release run of the bench that mends both. The rebuild
-of release 1.0 from commit 55d6fe4 was not run again, and the views were checked by the own constraint check of
+of release 1.0 from commit 55d6fe4 was not part of this run (run 42 made it), and the views were checked by the own constraint check of
 the views, not loaded into a top.

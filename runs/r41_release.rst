@@ -95,5 +95,5 @@ Not checked
 The random runs write bit 3 during traffic and check at most one probe a cycle, but do not follow the turn bit.
 The rows of ``rfp_eco1`` in ``runs/signoff.csv`` come
 from run 39, a sign-off of the same layout with the first bench by the sign-off command itself, not by ``make
-signoff``. The rebuild of release 1.0 from commit 55d6fe4 was not run again, and the views were checked by the
+signoff``. The rebuild of release 1.0 from commit 55d6fe4 was not part of this run (run 42 made it), and the views were checked by the
 own constraint check of the views, not loaded into a top.

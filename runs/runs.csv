@@ -40,3 +40,4 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 39,74cccfc,32,ECO 1 sign-off (GDS); SIGNOFF PASS rfp_eco1 with the ECO goals; on the layout of run 38,+69.9 (sign-off),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r39_eco1_signoff.rst
 40,cd0edda,32,release (GDS); SIGNOFF PASS rfp and rfp_eco1; layouts of runs 38 and 39,+69.9 (sign-off; ECO 1; +78.0 for rfp),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r40_release.rst
 41,2026095,32,release 1.2 (GDS); SIGNOFF PASS rfp and rfp_eco1; layouts of runs 38 and 39,+69.9 (sign-off; ECO 1; +78.0 for rfp),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r41_release.rst
+42,55d6fe4,32,rebuild of release 1.0 (GDS and views); sign-off slack size and power only,+57.2 (sign-off),0,+7.4 (sign-off; both modes),not read,not read,109060,not read,r42_rebuild_1_0.rst

@@ -151,7 +151,8 @@ views` of a 1.2 commit builds the 1.1 layout and views; runs 40 and 41 and CI's 
 DEF with the same SHA-256 as runs 37 and 38. `make eco eco-views` then builds ECO 1 on it.
 
 Rebuilding 1.0: `git checkout 55d6fe4` and `make finish views` rebuild the layout and views of release 1.0 in an
-empty build folder; this was not run again after run 17. Its sign-off record is `runs/signoff.csv` of that commit; the sign-off
+empty build folder; run 42 did so and found run 17's setup and hold slack on the same paths, its power and its
+cell counts ([runs/r42_rebuild_1_0.rst](runs/r42_rebuild_1_0.rst)). Its sign-off record is `runs/signoff.csv` of that commit; the sign-off
 configuration of today's lock also holds the bench files locked after 55d6fe4, so its `lock` check would judge
 that commit against files that it predates.
 

@@ -297,11 +297,12 @@ Pin            Clock        Inside       Minimum low time                 Reason
                                                                           complete a new request
 =============  ===========  ===========  ===============================  ===================================
 
-With t the cycle at whose closing edge the core synchronizer first samples ``rst_n`` low, and u the cycle at
-whose closing edge it first samples it high, ``rst`` is high from cycle t+3 to cycle u+2. Inputs at the pins in
-those cycles are ignored, and an input in cycle u+3 is taken. The two resets may be asserted together and may end
-in either order. After a core reset, the fills of probes sent before it must reach the pins within 128 cycles
-after ``rst_n`` rises, or not be sent (the interface document, Rules for the neighbor).
+With t the cycle at whose closing edge the core synchronizer first samples ``rst_n`` low, and u the cycle at whose
+closing edge it first samples it high, ``rst`` is high from cycle t+3 to cycle u+2. Inputs at the pins in those
+cycles are ignored, and an input in cycle u+3 is taken. The two resets may be asserted together and may end in
+either order, except at power-up, where ``rst_n`` must stay low until the register-port reset has acted (the
+interface document, Resets at the ports). After a core reset, the fills of probes sent before it must reach the pins
+within 128 cycles after ``rst_n`` rises, or not be sent (the interface document, Rules for the neighbor).
 
 The reset pins have no input budget. The constraints bound the wire from each pin to its synchronizer by one core
 period (909 ps) and give it no hold relation, so the top needs no timing relation between a reset and either

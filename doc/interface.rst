@@ -63,8 +63,8 @@ Port                 Width  Dir  Clock    Budget  Meaning
 ``cmpl_hit``         3      out  clk      455 ps  the load completes from the buffer, else it
                                                   replays
 ``cmpl_lqid``        21     out  clk      455 ps  LQ ID of the completed load
-``cmpl_data``        192    out  clk      455 ps  64-bit register value, 0 when ``cmpl_hit`` is
-                                                  clear
+``cmpl_data``        192    out  clk      455 ps  64-bit register value of a completion, 0 when
+                                                  ``cmpl_hit`` is clear
 ``reg_req``          1      in   clk_reg  2 ns    register request
 ``reg_write``        1      in   clk_reg  2 ns    1 for a write, 0 for a read
 ``reg_addr``         8      in   clk_reg  2 ns    register word address
@@ -141,7 +141,9 @@ The unit relies on the following. A breach is outside this specification,
 and the outcome is undefined.
 
 #. An LQ ID appears at most once among the valid dispatch lanes of a cycle,
-   and at most once among the valid AGU pipes of a cycle.
+   and the low two bits of those LQ IDs differ (as those of up to four
+   consecutive LQ IDs do), and at most once among the valid AGU pipes of a
+   cycle.
 #. A load's AGU address reaches the pins no earlier than four cycles after its
    dispatch, the cycle in which the dispatch is in D4.
 #. An LQ ID is not dispatched again while its previous load can still send an
@@ -159,10 +161,11 @@ and the outcome is undefined.
    data is read.
 #. Invalidates and fills carry physical lines, and snoops are sent as
    invalidates.
-#. ``inv_all`` is asserted when a translation changes, no later than the first
-   AGU address that uses the new translation. A fill that reaches the pins in
-   the cycle of that ``inv_all`` or later may carry the word of the new
-   translation, and an earlier fill carries the word of the old one.
+#. ``inv_all`` is asserted in the cycle in which a translation changes:
+   probes at the pins after that cycle read the new translation, and AGU
+   addresses after it use it. A fill that reaches the pins in the cycle of
+   that ``inv_all`` or later may carry the word of the new translation, and an
+   earlier fill carries the word of the old one.
 #. Every completion is accepted. A completion without a hit is replayed
    through the cache.
 #. The fills of probes sent before a core reset reach the pins within 128

@@ -736,7 +736,8 @@ completed by that stale acknowledge with the old read data. With two, the idle
 state sees the stale acknowledge at that edge and waits.
 
 When both resets are asserted together, each clears its own domain as above
-and they may end in either order. A request made after ``rst_reg`` ends while
+and, except at power-up (the interface document, Resets at the ports), they
+may end in either order. A request made after ``rst_reg`` ends while
 ``rst`` is still high waits for the core.
 
 Assertions
@@ -776,8 +777,6 @@ This version has the following known weaknesses:
   row is written, and that request sees a stride mismatch.
 - The context predictor cannot predict a repeating pattern of fewer than about
   eight instances.
-- ``a_fill_state`` also fails on a fill that answers a probe sent before a
-  core reset, which the interface allows.
 - In single-probe mode the probe rate is at most one a cycle, and the staging
   rule still takes the lowest-numbered WAIT entry of each bank, so under a
   sustained two allocations a cycle the higher-numbered entries wait longest,

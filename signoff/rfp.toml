@@ -83,11 +83,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latch between the core-clock and register-clock parts of one scan chain, inserted by the flow"
 
-# probe lane k carries only bank k entries, and entry numbers stay below ENTRIES
+# constant bits of each lane's tag {2'b00, row[3:0], bank}
 [[allow]]
 what = "constant_output"
-names = ["probe_tag"]
-reason = "bit 0 of each lane's tag is its bank and the bits above the entry count are zero at 32 entries"
+names = ["probe_tag[0]", "probe_tag[5]", "probe_tag[6]", "probe_tag[7]", "probe_tag[12]", "probe_tag[13]"]
+reason = "bits 0 and 7 are the bank of lanes 0 and 1, since probe lane k carries only bank k entries, and bits 5, 6, 12 and 13 lie above the 4-bit entry row at 32 entries"
 
 # register port
 [[crossing]]

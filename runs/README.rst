@@ -26,7 +26,9 @@ Run 40 is the release run of commit cd0edda, with the ECO's first bench, and run
 commit 2026095, whose bench directs the cases of review finding R23 and also runs on a netlist with delays
 (``r40_release.rst``, ``r41_release.rst``); both built the DEF files of runs 38 and 39 again byte for byte.
 Run 42 rebuilt release 1.0 from commit 55d6fe4 and ran the sign-off command's slack, size and power groups on it
-(``r42_rebuild_1_0.rst``).
+(``r42_rebuild_1_0.rst``). Run 43 is the release run of commit 607802b, whose sign-off configurations allow
+constant outputs on six named bits of ``probe_tag`` instead of the whole bus (``r43_release.rst``); it built the
+same DEF files again.
 The release of run 14 found those of run 13 again, and the release
 of run 17 those of run 16. ``r17_floorplan.png``, ``r14_floorplan.png``, ``r13_floorplan.png`` and
 ``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 17, 14, 13 and 12, and

@@ -83,6 +83,14 @@ run of commit cd0edda with the ECO's first bench and seven hand mutants, had pas
 checks on the same layouts
 ([runs/r40_release.rst](runs/r40_release.rst)).
 
+Commit 607802b keeps the design and layouts of release 1.2. Its sign-off configurations allow constant outputs on
+the six constant bits of `probe_tag` (0, 5, 6, 7, 12 and 13) where they named the whole bus, so the structure
+check no longer allows an entry-row bit of the tag that is tied to a constant, and the interface document, the
+specification and the integration notes correct five statements to what the RTL does (LQ IDs of one dispatch
+cycle, the power-up reset order, the translation change, `cmpl_data` outside a completion, and a limitation of
+`a_fill_state` that does not arise). Run 43, `make release` on a clean checkout of it in an empty build folder,
+gave both verdicts above again with the same final DEF files ([runs/r43_release.rst](runs/r43_release.rst)).
+
 What changes for the integrator is in the integration notes (Release 1.2): the register map gains CTRL bit 3,
 reset 0, and the netlist, GDS and views are written again, while pins, outline, port budgets and the clock
 insertion at the ports stay those of 1.1. Software written for 1.1 must write CTRL bit 3 as 0. The ECO's netlist
@@ -192,8 +200,8 @@ check on the placed design, the floorplan, scan and routed-design checks, the sc
 equivalence check of the final netlist, and the bench with the clock-gate and LQ-record monitors, each own check
 also on a bad input. CI then builds ECO 1: the sign-off command's lock, design and bench checks of
 `signoff/rfp_eco1.toml` on the patched sources, the ECO stage, and its routed-design check, scan shift, the
-bench on its final netlist with delays on the flop outputs, and equivalence check. The dry run of 2026095 took
-23 minutes, beside a release run. `make signoff` runs every own check
+bench on its final netlist with delays on the flop outputs, and equivalence check. The dry run of 607802b took
+34 minutes beside a release run, and that of ccea541 20 minutes alone. `make signoff` runs every own check
 and then the whole sign-off command, and fails on any miss that [signoff/pending](signoff/pending) does not list.
 
 ## Tools

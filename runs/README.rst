@@ -18,7 +18,8 @@ needs a reason from a report, a review or a failing test, named in its commit.
    :header-rows: 1
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, written by the sign-off command with
-``--record`` (run 37 for the block ``rfp`` of release 1.1, run 39 for ``rfp_eco1``, ECO 1 of release 1.2; run 16
+``--record`` (run 37 for the block ``rfp`` of release 1.1, run 39 for ``rfp_eco1``, ECO 1 of release 1.2, both
+written again unchanged by run 44; run 16
 had renewed the record of run 13 for release 1.0), against which a release run of the same layout compares its
 figures. Run 39 is the sign-off of ECO 1 on the layout of run 38 (``r39_eco1_signoff.rst``), and
 ``r39_eco_floorplan.png`` is drawn by ``make eco-picture`` from its final DEF, with the twelve new cells marked.
@@ -28,7 +29,8 @@ commit 2026095, whose bench directs the cases of review finding R23 and also run
 Run 42 rebuilt release 1.0 from commit 55d6fe4 and ran the sign-off command's slack, size and power groups on it
 (``r42_rebuild_1_0.rst``). Run 43 is the release run of commit 607802b, whose sign-off configurations allow
 constant outputs on six named bits of ``probe_tag`` instead of the whole bus (``r43_release.rst``); it built the
-same DEF files again.
+same DEF files again. Run 44 is ``make signoff SIGNOFF_ARGS=--record`` in the build of run 43
+(``r44_record.rst``), which wrote ``signoff.csv`` unchanged.
 The release of run 14 found those of run 13 again, and the release
 of run 17 those of run 16. ``r17_floorplan.png``, ``r14_floorplan.png``, ``r13_floorplan.png`` and
 ``r12_floorplan.png`` are drawn by ``make floorplan-picture`` from the final DEF of runs 17, 14, 13 and 12, and

@@ -42,3 +42,4 @@ run,commit,ENTRIES,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC,ce
 41,2026095,32,release 1.2 (GDS); SIGNOFF PASS rfp and rfp_eco1; layouts of runs 38 and 39,+69.9 (sign-off; ECO 1; +78.0 for rfp),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r41_release.rst
 42,55d6fe4,32,rebuild of release 1.0 (GDS and views); sign-off slack size and power only,+57.2 (sign-off),0,+7.4 (sign-off; both modes),not read,not read,109060,not read,r42_rebuild_1_0.rst
 43,607802b,32,release (GDS); SIGNOFF PASS rfp and rfp_eco1 with probe_tag allowance narrowed to six bits; layouts of runs 38 and 39,+69.9 (sign-off; ECO 1; +78.0 for rfp),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r43_release.rst
+44,607802b,32,record run (make signoff --record) of release 1.2; SIGNOFF PASS rfp and rfp_eco1; signoff.csv written unchanged; build of run 43,+69.9 (sign-off; ECO 1; +78.0 for rfp),0,+9.2 (sign-off; both modes),not read,0,90496,14648,r44_record.rst

@@ -73,7 +73,8 @@ it, ran every own check of both, and gave, with the release bars and the record 
     SIGNOFF PASS rfp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The rows of `rfp_eco1` in that file come from run 39, the sign-off of the same ECO layout with `--record`, and
-those of `rfp` from run 37. The frozen table of the 1.1 layout held (ports, pins, pin order, outline, placement
+those of `rfp` from run 37. Run 44, `make signoff SIGNOFF_ARGS=--record` of commit 607802b with the present bench,
+wrote the file again unchanged ([runs/r44_record.rst](runs/r44_record.rst)). The frozen table of the 1.1 layout held (ports, pins, pin order, outline, placement
 and clock tree kept), with the ECO goals (12 cells added, 132 nets routed again) and every goal of 1.1. The ECO's
 own checks passed: the scan shift through all 16 chains, one of them a flop longer, the four-state run, the
 clock-gate and LQ-record monitors with the patched bench, every bench run on the ECO's final netlist with 100 ps
